@@ -1,0 +1,26 @@
+# Pearlite-SPE lane tile: the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[timing]
+max_delay_ns = 1.111
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
