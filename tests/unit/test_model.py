@@ -1,0 +1,188 @@
+import pathlib
+import random
+import sys
+
+import numpy
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
+
+import fp32
+
+ONE = 0x3F800000
+TWO = 0x40000000
+HALF = 0x3F000000
+MINIMUM_NORMAL = 0x00800000
+MAXIMUM_FINITE = 0x7F7FFFFF
+POSITIVE_INFINITY = 0x7F800000
+NEGATIVE_INFINITY = 0xFF800000
+POSITIVE_ZERO = 0x00000000
+NEGATIVE_ZERO = 0x80000000
+NAN = 0x7FC00000
+
+
+@pytest.mark.parametrize("a, b, result", [
+    (ONE, ONE, TWO),
+    (0x3DCCCCCD, 0x3E4CCCCD, 0x3E99999A),
+    (ONE, 0xBF800000, POSITIVE_ZERO),
+    (0xBF800000, ONE, POSITIVE_ZERO),
+    (NEGATIVE_ZERO, NEGATIVE_ZERO, NEGATIVE_ZERO),
+    (POSITIVE_ZERO, NEGATIVE_ZERO, POSITIVE_ZERO),
+    (NEGATIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO),
+    (POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO),
+    (NEGATIVE_ZERO, 0x40400000, 0x40400000),
+    (POSITIVE_INFINITY, NEGATIVE_INFINITY, NAN),
+    (NEGATIVE_INFINITY, POSITIVE_INFINITY, NAN),
+    (POSITIVE_INFINITY, POSITIVE_INFINITY, POSITIVE_INFINITY),
+    (NEGATIVE_INFINITY, MAXIMUM_FINITE, NEGATIVE_INFINITY),
+    (0x7F800001, ONE, NAN),
+    (ONE, 0xFFFFFFFF, NAN),
+    (0x7FC00000, POSITIVE_INFINITY, NAN),
+])
+def test_add_values(a, b, result):
+    assert fp32.add(a, b) == result
+
+
+# rounding: 1 + 2**-24 is a tie to even (down), 1 + 3 * 2**-24 a tie to even (up)
+@pytest.mark.parametrize("a, b, result", [
+    (ONE, 0x33800000, ONE),
+    (0x3F800001, 0x33800000, 0x3F800002),
+    (ONE, 0x33800001, 0x3F800001),
+    (ONE, 0xB3800000, 0x3F7FFFFF),
+])
+def test_add_rounding(a, b, result):
+    assert fp32.add(a, b) == result
+
+
+# overflow: the largest finite value plus half its ulp is a tie that rounds up to 2**128
+@pytest.mark.parametrize("a, b, result", [
+    (MAXIMUM_FINITE, MAXIMUM_FINITE, POSITIVE_INFINITY),
+    (MAXIMUM_FINITE, 0x73000000, POSITIVE_INFINITY),
+    (MAXIMUM_FINITE, 0x72FFFFFF, MAXIMUM_FINITE),
+    (0xFF7FFFFF, 0xF3000000, NEGATIVE_INFINITY),
+])
+def test_add_overflow(a, b, result):
+    assert fp32.add(a, b) == result
+
+
+# underflow: differences below 2**-126 flush to zero with the sign of the exact result
+@pytest.mark.parametrize("a, b, result", [
+    (0x01000000, 0x80800000, MINIMUM_NORMAL),
+    (0x00800001, 0x80800000, POSITIVE_ZERO),
+    (0x80800001, MINIMUM_NORMAL, NEGATIVE_ZERO),
+    (0x00C00000, 0x80800001, POSITIVE_ZERO),
+    (0x00800002, 0x80800000, POSITIVE_ZERO),
+])
+def test_add_underflow(a, b, result):
+    assert fp32.add(a, b) == result
+
+
+# subnormal operands are taken as zero of their own sign
+@pytest.mark.parametrize("a, b, result", [
+    (0x007FFFFF, MINIMUM_NORMAL, MINIMUM_NORMAL),
+    (0x00000001, NEGATIVE_ZERO, POSITIVE_ZERO),
+    (0x80000001, NEGATIVE_ZERO, NEGATIVE_ZERO),
+    (0x80400000, 0x807FFFFF, NEGATIVE_ZERO),
+    (0x00400000, ONE, ONE),
+])
+def test_add_flushes_subnormal_operands(a, b, result):
+    assert fp32.add(a, b) == result
+
+
+@pytest.mark.parametrize("a, b, result", [
+    (TWO, 0x40400000, 0x40C00000),
+    (0x3DCCCCCD, 0x41200000, ONE),
+    (POSITIVE_ZERO, POSITIVE_INFINITY, NAN),
+    (NEGATIVE_INFINITY, NEGATIVE_ZERO, NAN),
+    (0x00000001, POSITIVE_INFINITY, NAN),
+    (NEGATIVE_INFINITY, TWO, NEGATIVE_INFINITY),
+    (NEGATIVE_INFINITY, NEGATIVE_INFINITY, POSITIVE_INFINITY),
+    (NEGATIVE_ZERO, TWO, NEGATIVE_ZERO),
+    (NEGATIVE_ZERO, 0xC0000000, POSITIVE_ZERO),
+    (0x7FA00000, ONE, NAN),
+    (ONE, 0xFF800001, NAN),
+    (MAXIMUM_FINITE, TWO, POSITIVE_INFINITY),
+    (MAXIMUM_FINITE, 0xC0000000, NEGATIVE_INFINITY),
+    (MINIMUM_NORMAL, ONE, MINIMUM_NORMAL),
+    (MINIMUM_NORMAL, HALF, POSITIVE_ZERO),
+    (0x80800000, HALF, NEGATIVE_ZERO),
+    (0x00000001, 0x7F000000, POSITIVE_ZERO),
+    (0x807FFFFF, 0x7F000000, NEGATIVE_ZERO),
+])
+def test_mul_values(a, b, result):
+    assert fp32.mul(a, b) == result
+
+
+# (1 - 2**-23) * (1 + 2**-23) * 2**-126 = (1 - 2**-46) * 2**-126 is tiny before rounding
+# and rounds to 2**-126, so it stays the minimum normal
+def test_mul_rounds_up_to_minimum_normal():
+    assert fp32.mul(0x3F7FFFFE, 0x00800001) == MINIMUM_NORMAL
+    assert fp32.mul(0xBF7FFFFE, 0x00800001) == 0x80800000
+
+
+# (1 - 2**-24) * 2**-126 is exact at 24 bits and below 2**-126
+def test_mul_tiny_after_rounding_flushes():
+    assert fp32.mul(0x3F7FFFFF, MINIMUM_NORMAL) == POSITIVE_ZERO
+    assert fp32.mul(0x3F7FFFFF, 0x80800000) == NEGATIVE_ZERO
+
+
+# (1 + 2**-23) * (2 - 2**-22) * 2**127 = 2**128 - 2**82 rounds up to 2**128
+def test_mul_rounds_up_to_overflow():
+    assert fp32.mul(0x3F800001, 0x7F7FFFFE) == POSITIVE_INFINITY
+    assert fp32.mul(0xBF800001, 0x7F7FFFFE) == NEGATIVE_INFINITY
+    assert fp32.mul(ONE, MAXIMUM_FINITE) == MAXIMUM_FINITE
+
+
+def test_stencil_order():
+    three = 0x40400000
+    result = fp32.stencil(TWO, ONE, ONE, ONE, ONE, ONE, ONE, HALF, three)
+    assert result == 0x41980000
+
+    # 2**24 + 1 + 1 is 2**24 in the written order, not 2**24 + 2
+    big = 0x4B800000
+    result = fp32.stencil(POSITIVE_ZERO, big, ONE, ONE, POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO, ONE, ONE)
+    assert result == big
+
+
+def as_float(bits):
+    return numpy.array(bits, dtype=numpy.uint32).view(numpy.float32)
+
+
+def ordinary(bits):
+    exponent = (bits >> 23) & 0xFF
+    return (exponent >= 2 and exponent <= 254) or (bits & 0x7FFFFFFF) == 0
+
+
+def random_normal_pairs(seed, count):
+    generator = random.Random(seed)
+    pairs = []
+    for _ in range(count):
+        a = generator.getrandbits(31) | (generator.getrandbits(1) << 31)
+        if generator.getrandbits(1):
+            b = a ^ generator.getrandbits(generator.randint(1, 30))
+        else:
+            b = generator.getrandbits(32)
+        b ^= generator.getrandbits(1) << 31
+        if 1 <= (a >> 23) & 0xFF <= 254 and 1 <= (b >> 23) & 0xFF <= 254:
+            pairs.append((a, b))
+    return pairs
+
+
+# the results near 2**-126 are left out, since IEEE arithmetic rounds there at subnormal precision
+@pytest.mark.parametrize("operation, reference", [
+    (fp32.add, numpy.add),
+    (fp32.mul, numpy.multiply),
+])
+def test_against_numpy(operation, reference):
+    pairs = random_normal_pairs(7, 100000)
+    left = as_float([a for a, _ in pairs])
+    right = as_float([b for _, b in pairs])
+    with numpy.errstate(all="ignore"):
+        expected = reference(left, right).view(numpy.uint32)
+    compared = 0
+    for (a, b), result in zip(pairs, expected.tolist()):
+        if not ordinary(result):
+            continue
+        assert operation(a, b) == result, f"{a:08x} {b:08x}"
+        compared += 1
+    assert compared > 50000
