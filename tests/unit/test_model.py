@@ -1,5 +1,6 @@
 import pathlib
 import random
+import struct
 import sys
 
 import numpy
@@ -8,6 +9,8 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 import fp32
+import gen_cases
+import spe_model
 
 ONE = 0x3F800000
 TWO = 0x40000000
@@ -186,3 +189,195 @@ def test_against_numpy(operation, reference):
         assert operation(a, b) == result, f"{a:08x} {b:08x}"
         compared += 1
     assert compared > 50000
+
+def bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def points_of(beats):
+    return spe_model.column_points(beats)
+
+
+def loaded_element(column, c0=0, c1=ONE, bound_lo=0, bound_hi=0, coef_len=1):
+    element = spe_model.Element()
+    element.write_register(spe_model.BOUND_LO, bound_lo)
+    element.write_register(spe_model.BOUND_HI, bound_hi)
+    element.write_register(spe_model.COEF_LEN, coef_len)
+    for entry in range(spe_model.TABLE_ENTRIES):
+        element.write_register(spe_model.COEFFICIENT_TABLE + 2 * entry, c0)
+        element.write_register(spe_model.COEFFICIENT_TABLE + 2 * entry + 1, c1)
+    for beat in spe_model.column_beats(column):
+        element.push_halo("xm", beat)
+    element.write_register(spe_model.COMMAND, spe_model.LOAD)
+    return element
+
+
+def push_sweep(element, halos=None):
+    for link in spe_model.LINKS:
+        points = halos[link] if halos and link in halos else [0] * spe_model.POINTS
+        for beat in spe_model.column_beats(points):
+            element.push_halo(link, beat)
+
+
+def run(element, sweeps):
+    element.write_register(spe_model.SWEEPS, sweeps)
+    element.write_register(spe_model.COMMAND, spe_model.RUN)
+
+
+def test_beat_layout():
+    points = list(range(0x11, 0x19))
+    beat = spe_model.points_beat(points)
+    assert beat & 0xFFFFFFFF == 0x11
+    assert beat >> 224 == 0x18
+    assert spe_model.beat_points(beat) == points
+
+
+# c0 = 0 and c1 = 1 with zero halos leave zm + zp, which shows the carries between beats and the bounds
+def test_z_neighbours_and_bounds():
+    column = [bits(z + 1) for z in range(spe_model.POINTS)]
+    element = loaded_element(column, bound_lo=bits(1000), bound_hi=bits(5000))
+    push_sweep(element)
+    run(element, 1)
+    result = points_of(element.output)
+    assert result[0] == bits(1000 + 2)
+    assert result[7] == bits(7 + 9)
+    assert result[8] == bits(8 + 10)
+    assert result[2047] == bits(2047 + 5000)
+    for z in range(1, spe_model.POINTS - 1):
+        assert result[z] == bits(2 * z + 2)
+
+
+@pytest.mark.parametrize("link", spe_model.LINKS)
+def test_halo_link_points(link):
+    element = loaded_element([0] * spe_model.POINTS)
+    push_sweep(element, {link: [bits(z) for z in range(spe_model.POINTS)]})
+    run(element, 1)
+    assert points_of(element.output) == [bits(z) for z in range(spe_model.POINTS)]
+
+
+def test_halo_beats_taken_in_order_per_sweep():
+    element = loaded_element([0] * spe_model.POINTS)
+    push_sweep(element, {"yp": [bits(1)] * spe_model.POINTS})
+    push_sweep(element, {"yp": [bits(2)] * spe_model.POINTS})
+    run(element, 2)
+    assert points_of(element.output[:256]) == [ONE] * spe_model.POINTS
+    assert points_of(element.output[256:]) == [bits(3)] + [bits(4)] * 2046 + [bits(3)]
+
+
+# with c1 = 0 each sweep multiplies by c0 of its entry, so the output shows the index sequence
+def test_coefficient_index_and_sweep_number():
+    element = loaded_element([ONE] * spe_model.POINTS, c1=POSITIVE_ZERO, coef_len=3)
+    for entry in range(spe_model.TABLE_ENTRIES):
+        element.write_register(spe_model.COEFFICIENT_TABLE + 2 * entry, bits(2.0 ** entry))
+    assert element.read_register(spe_model.STATUS) == 0x00010000
+
+    for _ in range(5):
+        push_sweep(element)
+    run(element, 2)
+    assert element.read_register(spe_model.STATUS) == 3 << 16
+    run(element, 3)
+    assert element.read_register(spe_model.STATUS) == 6 << 16
+    firsts = [points_of(element.output[256 * s:256 * (s + 1)])[0] for s in range(5)]
+    assert firsts == [bits(1), bits(2), bits(8), bits(8), bits(16)]
+
+    # the index advanced to 2 at the end of the last sweep, so a shorter table
+    # takes effect one sweep later
+    element.write_register(spe_model.COEF_LEN, 1)
+    push_sweep(element)
+    push_sweep(element)
+    run(element, 2)
+    assert points_of(element.output[-512:-256])[0] == bits(64)
+    assert points_of(element.output[-256:])[0] == bits(64)
+
+    # LOAD restarts the sweep number and the index
+    for beat in spe_model.column_beats([ONE] * spe_model.POINTS):
+        element.push_halo("xm", beat)
+    element.write_register(spe_model.COEF_LEN, 3)
+    element.write_register(spe_model.COMMAND, spe_model.LOAD)
+    assert element.read_register(spe_model.STATUS) == 0x00010000
+    push_sweep(element)
+    run(element, 1)
+    assert points_of(element.output[-256:])[0] == bits(1)
+
+
+def test_run_split_equals_one_run():
+    case = gen_cases.relaxed_case("split", 11, 3, 3)
+    whole = case.expected()
+    element = spe_model.Element()
+    case.configure(element)
+    for beat in spe_model.column_beats(case.column):
+        element.push_halo("xm", beat)
+    element.write_register(spe_model.COMMAND, spe_model.LOAD)
+    for halo in case.halos:
+        push_sweep(element, halo)
+    run(element, 1)
+    run(element, 2)
+    assert element.output == whole
+
+
+def test_send_reads_the_last_written_plane():
+    column = [bits(z) for z in range(spe_model.POINTS)]
+    element = loaded_element(column, c0=ONE, c1=POSITIVE_ZERO)
+    element.write_register(spe_model.COMMAND, spe_model.SEND)
+    assert points_of(element.output) == column
+
+    element.write_register(spe_model.COEFFICIENT_TABLE, TWO)
+    push_sweep(element)
+    run(element, 1)
+    element.output.clear()
+    element.write_register(spe_model.COMMAND, spe_model.SEND)
+    assert points_of(element.output) == [bits(2 * z) for z in range(spe_model.POINTS)]
+
+
+def test_discard_takes_one_sweep_of_every_link():
+    element = loaded_element([ONE] * spe_model.POINTS)
+    push_sweep(element, {link: [bits(9)] * spe_model.POINTS for link in spe_model.LINKS})
+    push_sweep(element)
+    element.write_register(spe_model.COMMAND, spe_model.DISCARD)
+    run(element, 1)
+    assert points_of(element.output) == [ONE] + [bits(2)] * 2046 + [ONE]
+
+
+def test_registers():
+    element = spe_model.Element()
+    assert element.read_register(spe_model.COEF_LEN) == 1
+    for value in (0, 17, 0x1F):
+        element.write_register(spe_model.COEF_LEN, value)
+        assert element.read_register(spe_model.COEF_LEN) == 1
+    element.write_register(spe_model.COEF_LEN, 16)
+    assert element.read_register(spe_model.COEF_LEN) == 16
+    element.write_register(spe_model.SWEEPS, 0x12345)
+    assert element.read_register(spe_model.SWEEPS) == 0x2345
+    element.write_register(0x5F, 0xDEADBEEF)
+    assert element.read_register(0x5F) == 0xDEADBEEF
+    element.write_register(spe_model.STATUS, 0xFFFFFFFF)
+    assert element.read_register(spe_model.STATUS) == 0x00010000
+    assert element.read_register(spe_model.COMMAND) == 0
+    assert element.read_register(0x06) == 0
+    assert element.read_register(0x60) == 0
+
+    element.reset_core()
+    assert element.read_register(spe_model.COEF_LEN) == 1
+    assert element.read_register(0x5F) == 0
+
+
+def test_reset_drops_waiting_beats_and_keeps_planes():
+    column = [bits(z) for z in range(spe_model.POINTS)]
+    element = loaded_element(column, c0=ONE, c1=POSITIVE_ZERO)
+    push_sweep(element)
+    element.reset_core()
+    with pytest.raises(spe_model.ModelError):
+        run(element, 1)
+    element.write_register(spe_model.COMMAND, spe_model.SEND)
+    assert points_of(element.output) == column
+
+
+def test_sweeps_zero_finishes_at_once():
+    element = loaded_element([ONE] * spe_model.POINTS)
+    run(element, 0)
+    assert element.output == []
+    assert element.read_register(spe_model.STATUS) == 0x00010000
+
+
+def test_case_files_are_current():
+    assert gen_cases.check(list(gen_cases.GROUPS)) == 0
