@@ -190,6 +190,7 @@ def test_against_numpy(operation, reference):
         compared += 1
     assert compared > 50000
 
+
 def bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
