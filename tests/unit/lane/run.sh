@@ -3,7 +3,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/lane/unit
-units=${*:-"fp_add"}
+units=${*:-"fp_add fp_mul"}
 cases=${LANE_CASES:-tests/cases}
 
 cd "$root"
