@@ -596,8 +596,8 @@ def special_case(name, seed):
         column = element.planes[(element.sweep_number - 1) % 2]
         below = [case.bound_lo] + column[:-1]
         above = column[1:] + [case.bound_hi]
-        c0 = case.c0[element.coefficient_index]
-        c1 = case.c1[element.coefficient_index]
+        c0 = case.c0[element.next_coefficient_index()]
+        c1 = case.c1[element.next_coefficient_index()]
         halo = {link: [] for link in spe_model.LINKS}
         for z in range(spe_model.POINTS):
             product_centre = fp32.mul(c0, column[z])

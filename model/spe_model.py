@@ -66,6 +66,7 @@ class Element:
         self.c1 = [0] * TABLE_ENTRIES
         self.sweep_number = 1
         self.coefficient_index = 0
+        self.first_sweep = True
         self.links = {link: collections.deque() for link in LINKS}
 
     def push_halo(self, link, beat):
@@ -82,9 +83,8 @@ class Element:
         elif address == BOUND_HI:
             self.bound_hi = value
         elif address == COEF_LEN:
-            length = value & 0x1F
-            if 1 <= length <= TABLE_ENTRIES:
-                self.coef_len = length
+            if 1 <= value <= TABLE_ENTRIES:
+                self.coef_len = value
         elif COEFFICIENT_TABLE <= address < COEFFICIENT_TABLE + 2 * TABLE_ENTRIES:
             entry = (address - COEFFICIENT_TABLE) >> 1
             if address & 1:
@@ -138,11 +138,23 @@ class Element:
         self.planes[0] = column_points(self.take("xm"))
         self.sweep_number = 1
         self.coefficient_index = 0
+        self.first_sweep = True
 
     def send(self):
         self.output.extend(column_beats(self.read_plane((self.sweep_number - 1) % 2)))
 
+    def next_coefficient_index(self):
+        # the index steps at each sweep's start, with the COEF_LEN in force then
+        if self.first_sweep:
+            return 0
+        if self.coefficient_index + 1 >= self.coef_len:
+            return 0
+        return self.coefficient_index + 1
+
     def sweep(self):
+        self.coefficient_index = self.next_coefficient_index()
+        self.first_sweep = False
+
         # latched at the start of the sweep
         bound_lo = self.bound_lo
         bound_hi = self.bound_hi
@@ -164,7 +176,3 @@ class Element:
         self.output.extend(column_beats(result))
 
         self.sweep_number = (self.sweep_number + 1) & 0xFFFF
-        if self.coefficient_index + 1 >= self.coef_len:
-            self.coefficient_index = 0
-        else:
-            self.coefficient_index += 1

@@ -281,14 +281,17 @@ def test_coefficient_index_and_sweep_number():
     firsts = [points_of(element.output[256 * s:256 * (s + 1)])[0] for s in range(5)]
     assert firsts == [bits(1), bits(2), bits(8), bits(8), bits(16)]
 
-    # the index advanced to 2 at the end of the last sweep, so a shorter table
-    # takes effect one sweep later
+    # the index steps at the next sweep's start, so a shorter table takes effect there
     element.write_register(spe_model.COEF_LEN, 1)
     push_sweep(element)
     push_sweep(element)
     run(element, 2)
-    assert points_of(element.output[-512:-256])[0] == bits(64)
-    assert points_of(element.output[-256:])[0] == bits(64)
+    assert points_of(element.output[-512:-256])[0] == bits(16)
+    assert points_of(element.output[-256:])[0] == bits(16)
+
+    # a write outside 1 to 16 is ignored as a whole value
+    element.write_register(spe_model.COEF_LEN, 0x21)
+    assert element.read_register(spe_model.COEF_LEN) == 1
 
     # LOAD restarts the sweep number and the index
     for beat in spe_model.column_beats([ONE] * spe_model.POINTS):
