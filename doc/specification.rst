@@ -1,0 +1,578 @@
+==========================
+Pearlite-SPE Specification
+==========================
+
+Pearlite-SPE is the stencil processing element of a wafer-scale dataflow processor, built in ASAP7 for
+900 MHz. The wafer repeats it several hundred thousand times, each element beside a fabric router that
+abuts its west edge. An element holds a 2,048-point column of a 3D grid and runs Chebyshev-weighted Jacobi
+sweeps of the seven-point stencil in IEEE binary32::
+
+    u' = c0*u + c1*(((xm + xp) + (ym + yp)) + (zm + zp))
+
+Eight identical lane tiles each update one point per cycle. Two ping-pong planes of SRAM hold the column and
+swap every sweep. Four halo buffers take the neighbours' points from valid/ready links, and an output port
+returns the updated points to the router as the neighbours' next halos. A register port on its own clock
+configures the element and starts its commands.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 18
+
+   * - Module
+     - Contents
+     - Planned cells
+     - Signal layers
+   * - ``lane``
+     - One lane tile, hardened once and placed eight times (``u_lane_0`` to ``u_lane_7``). The six adders,
+       two multipliers and delay registers of one point per cycle, the stage clock gates and the local
+       stall decode.
+     - 26,000
+     - M1 to M5
+   * - ``spe``
+     - The top. Twelve SRAMs, halo buffers, planes, feeder, sweep sequencer, result queue and output port,
+       register block, clock and reset entry.
+     - 16,000
+     - M1 to M7
+
+Lane i computes point i of each word. The top's cell count is checked at the first synthesis against its
+register inventory of about 10,000 flops (to be confirmed). SLVT cells are at most
+28% of the placed cells, and LVT cells are unrestricted.
+
+
+Clocks, modes and corners
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.111 ns
+     - Core, 900 MHz. Everything except the register side of the register port.
+   * - ``reg_clk``
+     - 5.0 ns
+     - Register port, 200 MHz, asynchronous to ``clk``.
+
+The functional mode is ``func``. In the scan shift mode ``shift`` both clocks run at 10 ns and ``scan_en``
+is 1. Setup and hold are met at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, a setup uncertainty of
+33 ps and a hold uncertainty of 8 ps.
+
+
+Arithmetic
+==========
+
+A lane computes a point with eight binary32 operations in this order, each rounded on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30
+
+   * - Result
+     - Operation
+   * - a1
+     - xm + xp
+   * - a2
+     - ym + yp
+   * - a3
+     - zm + zp
+   * - a4
+     - a1 + a2
+   * - a5
+     - a4 + a3
+   * - m1
+     - c1 * a5
+   * - m0
+     - c0 * u
+   * - u'
+     - m0 + m1
+
+Every add and multiply applies the following rules to its two operands, in this order, and the reference
+model implements them with exact arithmetic:
+
+1. An operand whose exponent field is 0 (a zero or a subnormal) is taken as a zero of its own sign.
+2. If an operand is a NaN, or an add has infinite operands of opposite signs, or a multiply has a zero and an
+   infinite operand, the result is the canonical quiet NaN 0x7FC00000.
+3. Otherwise, if an operand is infinite, the result is an infinity. Its sign is that of the infinite operand
+   for an add, and the exclusive OR of the operand signs for a multiply.
+4. Otherwise, if the exact result is zero, the result is a zero. A sum is -0 only when both operands are -0.
+   A product has the exclusive OR of the operand signs.
+5. Otherwise the exact result is rounded to 24 significant bits, to nearest with ties to even, with no bound
+   on the exponent. A rounded magnitude of at least 2\ :sup:`128` gives an infinity of the result's sign
+   (overflow). A rounded magnitude below 2\ :sup:`-126` gives a zero of the result's sign, because tininess
+   is detected after rounding and tiny results are flushed to zero. Any other rounded value is the result.
+
+No result is subnormal, and every NaN result is 0x7FC00000 whatever the sign and payload of a NaN operand.
+
+
+Data layout
+===========
+
+A column holds points z = 0 to 2047. Word w (0 to 255) holds points z = 8w to 8w + 7, and point i of a word
+(z = 8w + i) occupies bits 32i + 31 to 32i. Plane words, link beats and output beats all use this layout.
+
+A plane is a pair of ``fakeram_256x128`` macros addressed by w. The low macro holds points 0 to 3 (bits 127
+to 0) and the high macro points 4 to 7. The instances are ``u_plane0_lo``, ``u_plane0_hi``,
+``u_plane1_lo`` and ``u_plane1_hi``.
+
+The halo buffer of link n (xm, xp, ym or yp) is instance ``u_halo_<n>`` with banks ``u_bank0`` and
+``u_bank1``, each a ``fakeram7_64x256``. Beat j of the link, counted from core reset, is written to bank
+j mod 2 at address floor(j / 2) mod 64.
+
+In a sweep, point z = 8w + i takes its operands as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50
+
+   * - Operand
+     - Source
+   * - u
+     - Point z of the read plane.
+   * - zm
+     - Point z - 1 of the read plane, or ``BOUND_LO`` for z = 0.
+   * - zp
+     - Point z + 1 of the read plane, or ``BOUND_HI`` for z = 2047.
+   * - xm, xp, ym, yp
+     - Point i of beat w of the sweep on the link of that name.
+   * - c0, c1
+     - The coefficient table entry of the sweep's index.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - Unit (module)
+     - Function
+   * - Halo buffer (``halo_buffer``, 4)
+     - A 131-beat FIFO per link. A link register takes each accepted beat, a two-beat staging register holds
+       beats that wait for their bank, and two single-port 64x256 banks hold 128 beats, even beats in bank
+       0. A read and a write never use one bank in one cycle, and the read wins. In each cycle every bank
+       that is not being read takes the oldest waiting beat for that bank once its slot has been read, so
+       two beats can be written in one cycle. The link's ready is registered and counts the staged beats,
+       so an accepted beat always has a place. A beat read at an advancing edge reaches the halo read
+       register at the next advancing edge. If the pipeline stalls in between, a holding register keeps
+       the bank's output and leaves the bank free for link writes.
+   * - Plane (2)
+     - A pair of single-port 256x128 SRAMs (``plane_ram``). Sweep k reads plane (k - 1) mod 2 and writes
+       plane k mod 2.
+   * - Feeder (``feeder``)
+     - Registers plane words w and w + 1, carries point 7 of word w - 1 and point 0 of word w + 1 across
+       words, substitutes the bounds at the column ends, slices the four halo words and drives
+       8 x 7 x 32 = 1,792 operand bits and the coefficients into the tiles.
+   * - Lane (``lane``, 8)
+     - The eight operations of one point, three cycles each. m0 is computed beside the add tree and
+       delayed to meet m1.
+   * - Sweep sequencer (``sequencer``)
+     - Commands, sweep and word counters, plane select, coefficient index, the read due on each link and
+       the next state of the stall flags.
+   * - Result queue (``result_queue``)
+     - Four entries at the west edge. ``out_valid`` and ``out_data`` come straight from flops.
+   * - Register block (``reg_block``)
+     - The register port in the ``reg_clk`` domain and the register map in the ``clk`` domain. The
+       request crosses into ``clk`` through a two-flop synchronizer with address and data held, and the
+       acknowledge returns the same way.
+   * - Reset entry
+     - The synchronizers ``u_core_reset_sync`` and ``u_reg_reset_sync`` (``synchronizer``).
+
+The SRAMs, clock gates and synchronizers are used only through their wrappers (``plane_ram``,
+``halo_ram``, ``clock_gate``, ``synchronizer``).
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 16
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+   * - ``fakeram_256x128``
+     - 4
+     - Two planes of two
+     - 16.72 x 84.0
+   * - ``fakeram7_64x256``
+     - 8
+     - Four halo buffers of two banks
+     - 33.25 x 46.8
+
+Both macros have all pins on the left edge on M4 and an obstruction over M1 to M4, and top signals cross
+them on M5 to M7. Their timing views are typical only. Sign-off derates them by 10%, and the design budgets
+the SS access at 1.35 times the typical 218 ps (about 295 ps), which is the ratio of a kit buffer's SS and TT
+delays. Figures that rest on these views are estimates.
+
+The project's simulation models of both macros replace the word on a write. The kit's model of
+``fakeram7_64x256`` is an empty stub, and its model of ``fakeram_256x128`` ORs the write data into the stored
+word. Because read data is defined only after an edge with ``ce_in`` high and ``we_in`` low, a stalled read
+keeps ``ce_in`` asserted.
+
+
+Commands
+========
+
+The host writes a command to ``COMMAND`` while the element is idle. The command is busy from the edge that
+accepts it until the edge given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 52 20
+
+   * - Code
+     - Command
+     - Function
+     - Busy until
+   * - 1
+     - LOAD
+     - Sets the sweep number k to 1 and the coefficient index to 0, takes the next 256 beats of the xm link
+       and writes them into words 0 to 255 of plane 0. It sends nothing.
+     - the last plane write
+   * - 2
+     - SEND
+     - Reads words 0 to 255 of plane (k - 1) mod 2 and pushes them into the result queue in word order, as
+       the neighbours' first halos. It takes no halo beat. Right after LOAD it sends plane 0.
+     - the last push
+   * - 3
+     - RUN
+     - Performs the number of sweeps held in ``SWEEPS`` at the edge that accepts it. Sweep k reads plane
+       (k - 1) mod 2 and one beat of every link per word, writes plane k mod 2 and pushes its 256 results
+       in word order. With ``SWEEPS`` = 0 it ends at once.
+     - the last plane write and push of the last sweep
+   * - 4
+     - DISCARD
+     - Takes the next 256 beats of every link and drops them.
+     - the last halo read
+
+The sweep number k has 16 bits. Only core reset and LOAD set it to 1. It advances by one at the last plane
+write of each sweep, continues across RUN commands and wraps from 65535 to 0. RUN 1 followed by RUN 2
+therefore computes what RUN 3 computes.
+
+The first sweep after core reset or LOAD uses coefficient index 0. Every later sweep uses the previous
+sweep's index plus one, or 0 where that sum is at least ``COEF_LEN``, with the value of ``COEF_LEN`` held in
+the cycle before the sweep's start edge. While ``COEF_LEN`` is unchanged after LOAD, sweep k uses index
+(k - 1) mod ``COEF_LEN`` until k wraps.
+
+A sweep starts at the advancing edge at which the read plane samples the address of word 0. At that edge the
+sweep latches ``BOUND_LO``, ``BOUND_HI`` and the c0 and c1 entries of its index, which it uses throughout.
+A sweep's first plane read follows the previous sweep's last plane write, and a read and a write never meet
+on one plane.
+
+
+Pipeline and the read-to-write bound
+====================================
+
+A point's plane read to its write into the other plane takes at most 24 cycles. The count is in cycles in
+which the pipeline advances, from the last edge at which the read plane samples the point's address to the
+edge that writes it. With halos on time and no backpressure this is the point's latency in clock cycles.
+Edges in the table are advancing edges, counted from edge 0 at which the plane samples the address of word w.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Edge
+     - Step
+   * - 0
+     - The read plane samples the address of word w.
+   * - 1
+     - The plane read register takes word w. The plane samples word w + 1 for the zp look-ahead, and the
+       reads of beat w are issued on all four links.
+   * - 2
+     - The second read register takes word w and the read register word w + 1. The halo read registers
+       take beat w.
+   * - 3
+     - The feeder output register takes the operands of the eight points of word w, with c0 and c1.
+   * - 4
+     - The tile input register takes them.
+   * - 5 to 19
+     - Lane pipeline, 15 edges: three add levels, the multiply by c1 and the final add, three edges each.
+       The result is on the lane's ``result`` port after edge 19.
+   * - 20
+     - The top write register takes the eight results.
+   * - 21
+     - Word w is written into the other plane and pushed into the result queue.
+
+The planned depth is 21 cycles, and three are spare for placement. A stalled plane read repeats the read
+with its address held. A point captured by a tile input register at advancing edge s is on ``result`` after
+advancing edge s + 15 and is held there until the next advancing edge. The coefficients are constant while
+any point of a sweep is in a lane, because a sweep drains before the next one reads. The lane therefore
+needs no delay line for them.
+
+
+Stall
+=====
+
+All pipeline registers of the top and of the eight lanes advance together or hold together. The pipeline
+advances at an edge only when all five stall flags are set: the halo flags of xm, xp, ym and yp and the room
+flag of the result queue. The top computes ``flag_next``, the flags' next state, from registered state only.
+The top and each lane register a copy of it at each edge and decode ``advance`` locally as the AND of that
+copy. Each lane drives the enables of its stage clock gates from its decode. The only paths from the top's
+control into the tiles thus carry ``flag_next``, and they have a full cycle.
+
+A flag registered at edge e governs the advance at edge e + 1. The halo flag of link n is set when no read
+of that link is due at edge e + 1, or when the next beat to read from it is in its bank after edge e. A read
+is due only at an edge at which the command in progress reads that link (all four in RUN and DISCARD, xm in
+LOAD). No halo flag is needed while a sweep drains or the element is idle. Beats become available in link
+order, and a beat written before an earlier one counts only when all earlier beats are written. The room
+flag follows the rule in Result queue depth below. During core reset ``flag_next`` is 0, and the copies
+clear at the first edge in reset.
+
+
+Sizes and margins
+=================
+
+Column depth
+------------
+
+The column depth moves the area most, because it sets the plane SRAMs. It is planned at 2,048 points and
+accepted from 1,024 to 4,096. The first synthesis confirms or revises it (to be confirmed). Every figure in
+this specification is for 2,048 points, 256 words.
+
+Sweep period
+------------
+
+With halos on time and no backpressure, a sweep reads its 256 words at 256 consecutive edges and writes the
+last one 21 edges after its read, and the next sweep's first read follows that write. The sweep period is
+therefore 256 + 21 = 277 cycles, against a goal of at most 280. The workload run measures it as
+``FIGURE sweep_cycles``, the mean number of cycles from the first output beat of one sweep to that of the
+next (to be confirmed by that run).
+
+Halo buffer depth
+-----------------
+
+Each link holds 131 beats, 128 in its two banks, 2 in staging and 1 in the link register. The two banks
+hold half a sweep, and the fabric holds the rest of a sweep boundary's beats (see Fabric buffering). The
+staging lets the bank that is not being read take its waiting beat in each cycle. A link that sends in each
+cycle then does not fall behind when the pipeline advances only in alternate cycles.
+
+Result queue depth
+------------------
+
+The room flag registered at edge e is set when the queue held at most two entries after edge e - 1. A push
+happens only at an advancing edge, and the flag registered at edge e is what allows a push at edge e + 1.
+At most one other push happens in between, at edge e, and pops only lower the count. The queue therefore
+holds at most 2 + 2 = 4 entries after the allowed push, and four entries hold each committed push.
+
+With ``out_ready`` held high the queue pops at each edge at which it pushes, holds one entry and keeps the
+flag set, and a sustained stream advances in each cycle. After backpressure ends, the queue still holds an
+entry when pushes resume and adds no gap to the output stream. Three entries would hold each committed
+push with the flag set at one entry, but the queue would then run empty for a cycle after each period of
+backpressure.
+
+Fabric buffering
+----------------
+
+Two neighbours that run in step need the whole of a sweep's 256 result beats in flight at once. The sender's
+last beat of sweep k leaves at cycle 276 of that sweep, and the receiver's sweep k + 1 reads its first halo
+only after its own drain, at cycle 277. The same holds for SEND before sweep 1. The receiver holds 131 of
+them in its halo buffer, so the fabric must hold at least 256 - 131 = 125 beats on each link and direction.
+With too little, the two neighbours stop at a sweep boundary with all buffers full, each waiting for the
+other.
+
+No result queue entry is counted, because the room flag stops the pipeline while entries are still free. A
+stopped queue holds three or four beats, depending on whether the pushes just before the flag fell were
+back to back. A figure of 121 beats, which counts four, lets two elements stop when the queue holds three.
+Counting none makes the figure independent of how the queue stops, with a margin of up to three beats.
+
+Lane boundary budgets
+---------------------
+
+The lane's port budgets divide each path between the top and a tile into the top's part and the tile's part.
+The budget is the top's part, given against the mean clock arrival. The tile's part is what is left of the
+period after the setup uncertainty. The minimum delay is 0 on every lane port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 10 10
+
+   * - Lane port
+     - Path in the top
+     - Budget (ps)
+     - Tile's part (ps)
+   * - ``u``, ``xm``, ``xp``, ``ym``, ``yp``, ``zm``, ``zp``, ``c0``, ``c1`` (input delay)
+     - From the feeder output register in the feeder strip to the tile pin. Operands of the east column
+       cross the west tile on M6.
+     - 500
+     - 578
+   * - ``flag_next`` (input delay)
+     - From the registered state of the four halo buffers, the result queue and the sequencer through the
+       next-state logic, and broadcast to all eight tiles.
+     - 700
+     - 378
+   * - ``result`` (output delay)
+     - From the tile pin to the top write register in the plane zone.
+     - 550
+     - 528
+
+The feeder strip lies along the lane array, and the operand route is at most a tile width and a channel. The
+tile keeps most of the period to spread its 288 input bits to its input register. The flags' next state is
+logic followed by the longest route of the element, from the halo channel and the output queue to the far
+tiles, while the tile only registers the five flags beside its pins. The top therefore has the largest part
+there. The result returns to the plane zone in the north-west, which is farther from the lane array than the
+feeder strip, and the top's part is larger than for the operands. The flat timing across the hierarchy
+checks the real paths, skew included. In ``shift`` each lane port has 40% of the period each way, and the
+lane's ports have the driver and load of the top's ports (Pearlite-SPE Interface, section Port timing).
+
+
+Resets
+======
+
+Each domain has its own active-low reset, asynchronous at the pin: ``rst_n`` for ``clk`` and ``reg_rst_n``
+for ``reg_clk``. Each passes through a two-flop synchronizer clocked by its own domain, and the inverted
+synchronizer output is the domain's internal reset. The internal reset is asserted one edge after the first
+edge that samples the pin low, and released one edge after the first edge that samples it high. A pin change
+that meets no setup time at an edge can be sampled one edge later. Every control register resets
+synchronously on the internal reset, all at its first edge, and data-path registers have no reset.
+
+A core reset alone resets the core domain. The register map returns to its reset values, the sequencer
+becomes idle with k = 1 and coefficient index 0, the halo buffers and the result queue become empty and
+the beats in them are lost, a command in progress is abandoned, and the stall flags clear. The SRAM
+contents are kept. The register side of the register port is not reset and keeps a pending request.
+
+A register reset alone resets the register side of the register port. It drops the request in progress and
+lowers ``reg_ack``. The registers of the register map and all core-domain state keep their values.
+
+No port accepts or offers a transfer while the logic behind it is in reset. The halo links' ready and
+``out_valid`` are low while the internal core reset is asserted, and ``reg_ack`` is low while the internal
+register reset is asserted. In the first cycle after a reset ends, the ports already show their reset
+state. The Pearlite-SPE Interface gives the outcomes at the ports.
+
+Each reset pin must stay low for at least 4 cycles of its own clock (``rst_n`` 4 cycles of ``clk``,
+``reg_rst_n`` 4 cycles of ``reg_clk``). The length covers the two synchronizer stages, one edge at which
+the internal reset is asserted and the control registers reset, and one spare cycle for an assertion that the
+first sampling edge misses.
+
+
+Floorplan
+=========
+
+Data flows from the router on the west edge through the halo buffers and the planes into the feeder and the
+tiles on the east, and results return to the planes and the west edge. The first floorplan is about 314 x 316
+um, and the first synthesis resizes it (to be confirmed). The outline is a rectangle of aspect 1.0 to 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - Zone
+     - Place and contents
+   * - Lane array
+     - The east part. Two columns by four rows of tiles, with plain channels of at most 12 um between them.
+       Top signals to the east column cross the west column on M6, because M7 is vertical.
+   * - Feeder strip
+     - About 8 um wide along the west face of the lane array. Beside each tile row lie the slices of that
+       row's two lanes (448 operand bits and their coefficients).
+   * - Halo zone
+     - The west part. Two columns of four halo banks face a 32 um logic channel, the west column mirrored.
+       The channel holds the link input registers, the staging, the bank control and the halo read
+       registers, about 5,000 flops with their selects in about 44% of its rows.
+   * - Plane zone
+     - The north-west. The four plane SRAMs stand in facing pairs with the plane read and write registers
+       between them.
+   * - Output queue
+     - The south end of the halo channel, next to the west edge.
+   * - Register block
+     - A strip on the south edge beside the ``reg_*`` pins, with the reset synchronizers.
+
+A tile's outline is sized so that its cell area with scan flops in fills 58% of it, about 93 x 67 um until
+the first synthesis sets it. Sized from the area before the scan swap, a tile would reach 61.5% after
+it.
+
+The halo links and the output port are on the west edge, where the router abuts, as 1,290 signal pins
+(5 x 258) on M4 and M6. The register port, the clocks, the resets and the scan ports are on the south edge.
+
+
+Clocking
+========
+
+Both clocks enter at the south edge. The insertion delay from a clock pin to every flop and SRAM clock pin is
+at most 595 ps, to match the router and the neighbours. For ``clk`` it is planned as at most 300 ps from the
+pin to each tile's clock pin and at most 250 ps inside a tile, and the remaining 45 ps is margin. The SRAM
+clock pins and the top's flops are balanced to the tile flops. The skew is within 100 ps over the whole
+element, which only a measurement over the flat design shows. The ``reg_clk`` tree serves only the register
+side in the south strip. Registers at the element's ports are clocked near the mean arrival.
+
+The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
+clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
+corner and mode.
+
+
+Power
+=====
+
+Each tile has M1 and M2 rails and M4 and M5 straps, with its supply pins on M5. The top adds straps on M5 to
+M7, uses M8 and M9 for power only and places macro grids on M5 over the SRAMs' M4 supply pins. Strap widths
+and pitches are chosen in the power grid script to meet the shares below, and the static IR analysis of
+each level checks them.
+
+The element draws an estimated 150 to 200 mW, with 3 mW for each plane SRAM and 2 mW for each halo SRAM at
+full rate. That is 1.6 to 2.1 W/mm\ :sup:`2` over the die and up to 3.2 W/mm\ :sup:`2` in the tiles (to be
+confirmed by the power analysis with the workload's activity). The static drop is within 3% on each rail,
+and because the drops of the two levels add, it is split as 2.2% in the top and 0.8% inside a tile. The
+tile's share is set from its own density, 1.5 to 2 times the die's, which its rails carry only over the
+short path from the M5 straps to the cells. The top keeps the larger share for the longer path from the
+bumps through M9 to M5, which carries the whole element's current.
+
+Wafer integration is assumed to feed each rail from above through bumps on a 50 um grid with 16 um pads, and
+sign-off's power sources are the M9 points under each pad (to be confirmed by wafer integration).
+
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop (``SDFH``). The flow replaces each ``DFFHQN`` with an ``SDFH`` after the floorplan
+and stitches the chains by location after global placement. The chains invert. Clock gates are ``ICG``
+cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The pipeline's stage registers
+are clocked through gates enabled by ``advance``, and the wide registers with enables (halo registers,
+register map, coefficient table) are gated too.
+
+There are nine chains at the top ports. Chain k (0 to 7) runs through the top's own ``clk`` flops and then
+the four chains of tile k in series. Chain 8 holds the ``reg_clk`` domain. No chain ends on a synchronizer's
+first stage. The chain lengths follow from the stitch (to be confirmed).
+
+
+Verification
+============
+
+The reference model comes first and writes the test inputs and expected beats from fixed seeds. The
+self-checking testbench is written from this specification and the Pearlite-SPE Interface, and compares
+every output beat with the model's bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60
+
+   * - Run
+     - Content
+   * - workload
+     - A sustained multi-sweep run with halos on time and no backpressure. It prints
+       ``FIGURE sweep_cycles`` and gives the activity for power.
+   * - random (seeds 1 and 2)
+     - Random gaps on all four links and random output backpressure.
+   * - alternate
+     - Backpressure that alternates every cycle while every link sends every cycle.
+   * - special
+     - Floating-point special values.
+   * - registers
+     - The register port and the register map.
+   * - phases
+     - LOAD, SEND and RUN with the next phase's beats held until LOAD is done, RUN 1 then RUN 2, LOAD after
+       an odd total of sweeps, and two problems in succession with DISCARD, without reset.
+   * - reset_core, reset_reg, reset_both
+     - Each reset alone and both together at the minimum length, in mid-traffic and in every phase of a
+       register request, with an access in the first cycle after the reset.
+
+An array test outside sign-off connects two elements in a ring through fabric queues of the derived depth
+and runs LOAD, SEND and three sweeps. It is not built yet.
