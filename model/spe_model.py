@@ -83,8 +83,9 @@ class Element:
         elif address == BOUND_HI:
             self.bound_hi = value
         elif address == COEF_LEN:
-            if 1 <= value <= TABLE_ENTRIES:
-                self.coef_len = value
+            length = value & 0x1F
+            if 1 <= length <= TABLE_ENTRIES:
+                self.coef_len = length
         elif COEFFICIENT_TABLE <= address < COEFFICIENT_TABLE + 2 * TABLE_ENTRIES:
             entry = (address - COEFFICIENT_TABLE) >> 1
             if address & 1:

@@ -289,9 +289,12 @@ def test_coefficient_index_and_sweep_number():
     assert points_of(element.output[-512:-256])[0] == bits(16)
     assert points_of(element.output[-256:])[0] == bits(16)
 
-    # a write outside 1 to 16 is ignored as a whole value
-    element.write_register(spe_model.COEF_LEN, 0x21)
+    # only bits 4:0 are decoded, and a field outside 1 to 16 is ignored
+    element.write_register(spe_model.COEF_LEN, 0x3F)
     assert element.read_register(spe_model.COEF_LEN) == 1
+    element.write_register(spe_model.COEF_LEN, 0x22)
+    assert element.read_register(spe_model.COEF_LEN) == 2
+    element.write_register(spe_model.COEF_LEN, 1)
 
     # LOAD restarts the sweep number and the index
     for beat in spe_model.column_beats([ONE] * spe_model.POINTS):
