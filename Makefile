@@ -1,0 +1,74 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME NUM_CORES
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+OUT ?= build/flow
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL ?= $(call rtl_files,designs/lane.json)
+SPE_RTL ?= $(call rtl_files,design.json)
+
+OPENROAD_VERSION := $(word 1,$(shell openroad -version 2>/dev/null | tail -1))
+YOSYS_VERSION := $(word 2,$(shell yosys -V 2>/dev/null))
+TOOLS := openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(NUM_CORES)
+LIBRARY := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/stamp.sh
+
+.PHONY: all flow lane spe ci-flow check-floorplan early clean-flow FORCE
+all: flow
+flow: lane spe
+
+# Every result has a stamp beside it that holds the content hashes of its inputs,
+# among them the stamp of the result before it; the stamp is rewritten only when
+# a hash changes, so a result is rebuilt on a change of content, not of date.
+
+# $(1) level, $(2) RTL files, $(3) views of hardened blocks
+define synthesis
+$(OUT)/$(1)/1_synth.v.stamp: FORCE $(3)
+	@mkdir -p $$(@D)
+	@flow/lib/stamp.sh $$@ $(2) $(addsuffix .stamp,$(3)) flow/lib/synth.tcl $(LIBRARY) flow/$(1)/setup.tcl $(TOOLS)
+$(OUT)/$(1)/1_synth.v: $(OUT)/$(1)/1_synth.v.stamp
+	@echo "synthesis $(1)"
+	BLOCK=$(1) OUT=$(OUT)/$(1) RTL_FILES="$(2)" yosys -c flow/lib/synth.tcl > $(OUT)/$(1)/1_synth.log 2>&1 \
+	  || { tail -20 $(OUT)/$(1)/1_synth.log; exit 1; }
+	grep -m1 -E " cells$$$$" $(OUT)/$(1)/1_synth.stat
+endef
+
+# $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
+define stage
+$(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4)
+	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4).stamp $(3) $(5) $(6) \
+	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(TOOLS)
+$(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
+	@echo "$(2) $(1)"
+	BLOCK=$(1) OUT=$(OUT)/$(1) $(6) openroad -threads $(NUM_CORES) -no_init -exit $(3) > $(OUT)/$(1)/$(2).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(OUT)/$(1)/$(2).log | head; exit 1; }
+endef
+
+# $(1) level, $(2) RTL files, $(3) views of hardened blocks
+define level
+$(call synthesis,$(1),$(2),$(3))
+$(call stage,$(1),2_floorplan.odb,flow/lib/floorplan.tcl,1_synth.v,flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl)
+$(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/lib/scan.tcl)
+$(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl)
+$(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb)
+$(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb)
+endef
+
+$(eval $(call level,lane,$(LANE_RTL)))
+$(eval $(call level,spe,$(SPE_RTL),$(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib))
+
+# the lane's abstract and its timing views, one corner a session
+$(eval $(call stage,lane,lane.lef,flow/lib/abstract.tcl,3_place.odb))
+$(eval $(call stage,lane,lane_slow.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=slow))
+$(eval $(call stage,lane,lane_fast.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=fast))
+
+lane: $(OUT)/lane/3_place.rpt $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
+spe: $(OUT)/spe/3_place.rpt
+
+clean-flow:
+	rm -rf $(OUT)/lane $(OUT)/spe

@@ -1,0 +1,28 @@
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+
+read_database $out/2_floorplan.odb
+read_constraints func
+set_dont_use $dont_use
+
+# a first placement to order the chains by location
+global_placement -density $place_density
+foreach {domain chains} $scan_domains {
+  set resolved {}
+  foreach chain $chains {
+    lassign $chain head tail
+    lappend resolved [list [[[ord::get_db_block] findBTerm $head] getNet] $tail]
+  }
+  scan_stitch $domain $resolved
+}
+
+# port buffers; buffer_ports skips the scan enable, which is under case analysis
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[[ord::get_db_block] findBTerm $scan_enable] getNet] getName]] \
+  -buffer_name scan_enable_buffer -net_name scan_enable_buffered
+
+# the placement that counts, with the chains and buffers in
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $out/3_1_global.odb
