@@ -43,6 +43,7 @@ module sequencer (
   logic        start_q;
   logic        issue_active_q;
   logic [7:0]  issue_count_q;
+  logic        issue_last_q;
   logic [7:0]  item_count_q;
   logic [15:0] sweep_number_q;
   logic [15:0] sweeps_left_q;
@@ -87,7 +88,7 @@ module sequencer (
   assign accept = command_valid & ~busy_q;
   assign run_start = start_q & is_run;
   assign run_empty = run_start & (sweeps == 16'd0);
-  assign last_issue = advance & issue_active_q & (issue_count_q == 8'd255);
+  assign last_issue = advance & issue_active_q & issue_last_q;
   assign last_item = advance & write_valid_q & (item_count_q == 8'd255);
   assign sweep_done = last_item & is_run;
   assign begin_sweep = (run_start & ~run_empty) | (sweep_done & (sweeps_left_q != 16'd0));
@@ -106,7 +107,6 @@ module sequencer (
   // next state
   logic       issue_active_next;
   logic [7:0] issue_count_next;
-  logic       read_valid_next;
 
   always_comb begin
     issue_active_next = issue_active_q;
@@ -128,15 +128,10 @@ module sequencer (
     end
   end
 
-  assign read_valid_next = advance ? (issue_active_q & ~is_discard) : read_valid_q;
-
-  // halo reads, and the flags' view of the next cycle
+  // halo reads
   logic run_due;
   logic load_due;
   logic discard_due;
-  logic run_due_next;
-  logic load_due_next;
-  logic discard_due_next;
 
   assign run_due = read_valid_q & is_run;
   assign load_due = issue_active_q & is_load;
@@ -146,9 +141,17 @@ module sequencer (
   assign halo_read[2] = advance & (run_due | discard_due);
   assign halo_read[3] = advance & (run_due | discard_due);
 
-  assign run_due_next = read_valid_next & is_run;
-  assign load_due_next = issue_active_next & is_load;
-  assign discard_due_next = issue_active_next & is_discard;
+  // reads due in the next cycle, from registered state with advance last,
+  // because this reaches every tile within the cycle
+  logic link_issue_next;
+  logic run_due_next;
+  logic load_due_next;
+  logic discard_due_next;
+
+  assign link_issue_next = start_q | (issue_active_q & ~(advance & issue_last_q));
+  assign run_due_next = is_run & (advance ? issue_active_q : read_valid_q);
+  assign load_due_next = is_load & link_issue_next;
+  assign discard_due_next = is_discard & link_issue_next;
   assign read_due_next[0] = run_due_next | load_due_next | discard_due_next;
   assign read_due_next[1] = run_due_next | discard_due_next;
   assign read_due_next[2] = run_due_next | discard_due_next;
@@ -171,6 +174,7 @@ module sequencer (
       start_q <= 1'b0;
       issue_active_q <= 1'b0;
       issue_count_q <= 8'd0;
+      issue_last_q <= 1'b0;
       item_count_q <= 8'd0;
       sweep_number_q <= 16'd1;
       sweeps_left_q <= 16'd0;
@@ -193,6 +197,7 @@ module sequencer (
 
       issue_active_q <= issue_active_next;
       issue_count_q <= issue_count_next;
+      issue_last_q <= issue_count_next == 8'd255;
 
       if (begin_issue) begin
         item_count_q <= 8'd0;

@@ -75,7 +75,7 @@ module spe_smoke_tb;
     if (link == 0 && index < 256) begin
       return column[index];
     end
-    index = index - link_base[link];
+    index = (index - link_base[link]) % (sweeps * 256);
     return halo[(index / 256) * 1024 + link * 256 + index % 256];
   endfunction
 
@@ -235,6 +235,20 @@ module spe_smoke_tb;
         errors = errors + 1;
       end
     end
+    // DISCARD drops one more beat per link position and sends nothing
+    for (int link = 0; link < 4; link++) begin
+      link_limit[link] = link_limit[link] + 256;
+    end
+    register_write(8'h00, 32'd4);
+    wait_idle();
+    repeat (50) @(posedge clk);
+    for (int link = 0; link < 4; link++) begin
+      if (link_sent[link] != link_limit[link]) begin
+        $display("link %0d after DISCARD: %0d of %0d beats taken", link, link_sent[link], link_limit[link]);
+        errors = errors + 1;
+      end
+    end
+
     $display("%0d sweeps, %0d result beats", sweeps, received);
     for (int k = 1; k < sweeps; k++) begin
       $display("sweep %0d to %0d: %0d cycles", k, k + 1, first_beat_cycle[k] - first_beat_cycle[k - 1]);
