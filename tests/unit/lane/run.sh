@@ -3,7 +3,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/lane/unit
-units=${*:-"fp_add fp_mul"}
+units=${*:-"fp_add fp_mul lane"}
 cases=${LANE_CASES:-tests/cases}
 
 cd "$root"
@@ -12,6 +12,12 @@ for unit in $units; do
     fp_add | fp_mul)
       top=fp_unit_tb
       files="rtl/common/clock_gate.sv tests/unit/lane/icg_cell.sv rtl/lane/$unit.sv tests/unit/lane/fp_unit_tb.sv"
+      vectors=$unit.hex
+      ;;
+    lane)
+      top=lane_tb
+      files="rtl/common/clock_gate.sv tests/unit/lane/icg_cell.sv rtl/lane/fp_add.sv rtl/lane/fp_mul.sv rtl/lane/lane.sv tests/unit/lane/lane_tb.sv"
+      vectors=fp_stencil.hex
       ;;
     *)
       echo "unknown unit $unit" >&2
@@ -31,7 +37,7 @@ for unit in $units; do
   # every cycle, then random stalls
   for stall in 0 40; do
     log=$build/$unit.stall$stall.log
-    "$build/$unit/$unit" +cases=$cases/$unit.hex +stall=$stall +seed=1 > "$log" 2>&1 || {
+    "$build/$unit/$unit" +cases=$cases/$vectors +stall=$stall +seed=1 > "$log" 2>&1 || {
       cat "$log" >&2
       exit 1
     }
