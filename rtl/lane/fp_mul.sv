@@ -64,8 +64,9 @@ module fp_mul (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // 12 by 12 product, Wallace tree of 12, 8, 6, 4, 3 and 2 rows
-  function automatic logic [23:0] slice_product(input logic [11:0] x, input logic [11:0] y);
+  // 12 by 12 product in carry-save form {carry, sum}, Wallace tree of 12, 8,
+  // 6, 4, 3 and 2 rows. Every row stays below 2**24, so no carry is dropped.
+  function automatic logic [47:0] slice_product(input logic [11:0] x, input logic [11:0] y);
     logic [23:0] rows [12];
     logic [23:0] level_1 [8];
     logic [23:0] level_2 [6];
@@ -96,7 +97,7 @@ module fp_mul (
     level_4[2] = level_3[3];
     sum = level_4[0] ^ level_4[1] ^ level_4[2];
     carry = carry_of(level_4[0], level_4[1], level_4[2]);
-    return sum + carry;
+    return {carry, sum};
   endfunction
 
   // slice register
@@ -105,10 +106,10 @@ module fp_mul (
   logic        slice_zero;
   logic        slice_sign;
   logic [9:0]  slice_exponent;
-  logic [23:0] slice_low_low;
-  logic [23:0] slice_low_high;
-  logic [23:0] slice_high_low;
-  logic [23:0] slice_high_high;
+  logic [47:0] slice_low_low;
+  logic [47:0] slice_low_high;
+  logic [47:0] slice_high_low;
+  logic [47:0] slice_high_high;
 
   always_ff @(posedge slice_clk) begin
     slice_nan <= a_nan | b_nan | (a_inf & b_zero) | (a_zero & b_inf);
@@ -122,10 +123,39 @@ module fp_mul (
     slice_high_high <= slice_product(a_significand[23:12], b_significand[23:12]);
   end
 
-  // full product, 2**46 <= product < 2**48
+  // Six rows of the full product: the low-low and high-high slices do not
+  // overlap and share two rows. Three 3:2 levels leave two.
+  logic [47:0] product_rows [6];
+  logic [47:0] product_level_1 [4];
+  logic [47:0] product_level_2 [3];
+  logic [47:0] product_sum;
+  logic [47:0] product_carry;
   logic [47:0] product;
 
-  assign product = {slice_high_high, slice_low_low} + {12'd0, slice_low_high, 12'd0} + {12'd0, slice_high_low, 12'd0};
+  assign product_rows[0] = {slice_high_high[23:0], slice_low_low[23:0]};
+  assign product_rows[1] = {slice_high_high[47:24], slice_low_low[47:24]};
+  assign product_rows[2] = {12'd0, slice_low_high[23:0], 12'd0};
+  assign product_rows[3] = {12'd0, slice_low_high[47:24], 12'd0};
+  assign product_rows[4] = {12'd0, slice_high_low[23:0], 12'd0};
+  assign product_rows[5] = {12'd0, slice_high_low[47:24], 12'd0};
+
+  for (genvar g = 0; g < 2; g++) begin : g_product_level_1
+    assign product_level_1[2 * g] = product_rows[3 * g] ^ product_rows[3 * g + 1] ^ product_rows[3 * g + 2];
+    assign product_level_1[2 * g + 1] = wide_carry_of(product_rows[3 * g], product_rows[3 * g + 1], product_rows[3 * g + 2]);
+  end
+
+  assign product_level_2[0] = product_level_1[0] ^ product_level_1[1] ^ product_level_1[2];
+  assign product_level_2[1] = wide_carry_of(product_level_1[0], product_level_1[1], product_level_1[2]);
+  assign product_level_2[2] = product_level_1[3];
+  assign product_sum = product_level_2[0] ^ product_level_2[1] ^ product_level_2[2];
+  assign product_carry = wide_carry_of(product_level_2[0], product_level_2[1], product_level_2[2]);
+
+  // 2**46 <= product < 2**48
+  assign product = product_sum + product_carry;
+
+  function automatic logic [47:0] wide_carry_of(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
 
   // normalise, the product's leading bit is bit 47 or 46
   logic        high;
