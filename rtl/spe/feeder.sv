@@ -2,8 +2,7 @@ module feeder (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         advance,
-  input  logic [255:0] word,
-  input  logic [31:0]  next_point,
+  input  logic [255:0] plane_data,
   input  logic [255:0] halo_xm,
   input  logic [255:0] halo_xp,
   input  logic [255:0] halo_ym,
@@ -22,8 +21,25 @@ module feeder (
   output logic [255:0] zm,
   output logic [255:0] zp,
   output logic [31:0]  c0,
-  output logic [31:0]  c1
+  output logic [31:0]  c1,
+  output logic [255:0] read_word
 );
+
+  // read register and second register, words w + 1 and w at the output register
+  logic [255:0] word;
+  logic         read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= plane_data;
+    word <= read_word;
+  end
 
   // z neighbours, carried across words at both ends
   logic [255:0] zm_next;
@@ -33,7 +49,7 @@ module feeder (
 
   // u of point 7 still holds the previous word here
   assign carry_down = first ? bound_lo : u[255:224];
-  assign carry_up = last ? bound_hi : next_point;
+  assign carry_up = last ? bound_hi : read_word[31:0];
   assign zm_next = {word[223:0], carry_down};
   assign zp_next = {carry_up, word[255:32]};
 

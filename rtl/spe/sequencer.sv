@@ -48,7 +48,7 @@ module sequencer (
   logic [15:0] sweep_number_q;
   logic [15:0] sweeps_left_q;
   logic [3:0]  index_q;
-  logic        in_sweep_q;
+  logic        index_restart_q;
 
   // valid pipeline, one bit per stage that can hold a point
   logic        read_valid_q;
@@ -83,26 +83,26 @@ module sequencer (
   logic sweep_done;
   logic begin_sweep;
   logic begin_issue;
+  logic sweep_start;
   logic done;
 
   assign accept = command_valid & ~busy_q;
   assign run_start = start_q & is_run;
-  assign run_empty = run_start & (sweeps == 16'd0);
+  assign run_empty = run_start & (sweeps_left_q == 16'd0);
   assign last_issue = advance & issue_active_q & issue_last_q;
   assign last_item = advance & write_valid_q & (item_count_q == 8'd255);
   assign sweep_done = last_item & is_run;
-  assign begin_sweep = (run_start & ~run_empty) | (sweep_done & (sweeps_left_q != 16'd0));
+  assign begin_sweep = (run_start | sweep_done) & (sweeps_left_q != 16'd0);
   assign begin_issue = (start_q & ~is_run) | begin_sweep;
+  assign sweep_start = advance & issue_active_q & is_run & (issue_count_q == 8'd0);
   assign done = run_empty | (sweep_done & (sweeps_left_q == 16'd0)) | (last_item & (is_load | is_send)) | (last_issue & is_discard);
 
-  // coefficient index: while a sweep runs, the index that follows it, taken
-  // with COEF_LEN as it stands when the sweep ends
+  // coefficient index of the next sweep to start, from the previous sweep's
+  // index and COEF_LEN as held before the start edge
   logic [4:0] index_step;
-  logic [3:0] index_after;
 
   assign index_step = {1'b0, index_q} + 5'd1;
-  assign index_after = (index_step >= coef_len) ? 4'd0 : index_step[3:0];
-  assign coef_index = in_sweep_q ? index_after : index_q;
+  assign coef_index = (index_restart_q | (index_step >= coef_len)) ? 4'd0 : index_step[3:0];
 
   // next state
   logic       issue_active_next;
@@ -179,13 +179,14 @@ module sequencer (
       sweep_number_q <= 16'd1;
       sweeps_left_q <= 16'd0;
       index_q <= 4'd0;
-      in_sweep_q <= 1'b0;
+      index_restart_q <= 1'b1;
     end
     else begin
       if (accept) begin
         busy_q <= 1'b1;
         op_q <= command_op;
         start_q <= 1'b1;
+        sweeps_left_q <= sweeps;
       end
       else begin
         start_q <= 1'b0;
@@ -213,25 +214,16 @@ module sequencer (
         sweep_number_q <= sweep_number_q + 16'd1;
       end
 
-      if (run_start & ~run_empty) begin
-        sweeps_left_q <= sweeps - 16'd1;
-      end
-      else if (begin_sweep) begin
+      if (begin_sweep) begin
         sweeps_left_q <= sweeps_left_q - 16'd1;
       end
 
       if (start_q & is_load) begin
-        index_q <= 4'd0;
+        index_restart_q <= 1'b1;
       end
-      else if (sweep_done) begin
-        index_q <= index_after;
-      end
-
-      if (begin_sweep) begin
-        in_sweep_q <= 1'b1;
-      end
-      else if (sweep_done) begin
-        in_sweep_q <= 1'b0;
+      else if (sweep_start) begin
+        index_q <= coef_index;
+        index_restart_q <= 1'b0;
       end
     end
   end
@@ -278,12 +270,12 @@ module sequencer (
   assign feeder_first = second_first_q;
   assign feeder_last = second_last_q;
 
-  // sweep constants, taken when a sweep begins
+  // sweep constants, taken at the edge that reads word 0
   logic sweep_clk;
 
   clock_gate u_sweep_gate (
     .clk(clk),
-    .enable(begin_sweep),
+    .enable(sweep_start),
     .test_enable(scan_en),
     .gated_clk(sweep_clk)
   );
@@ -340,6 +332,7 @@ module sequencer (
   single_port_plane1: assert property (@(posedge clk) disable iff (reset) !(plane_reading & read_plane & writing & write_plane));
   idle_is_empty: assert property (@(posedge clk) disable iff (reset) busy_q || pipeline_empty);
   read_due_predicted: assert property (@(posedge clk) disable iff (reset) $past(reset) || ({run_due | discard_due, run_due | discard_due, run_due | discard_due, run_due | load_due | discard_due} == $past(read_due_next)));
+  coefficients_drained: assert property (@(posedge clk) disable iff (reset) !sweep_start || (~feeder_valid_q & ~(|lane_valid_q)));
   sweep_begins_drained: assert property (@(posedge clk) disable iff (reset) !begin_issue || (~issue_active_q & ~read_valid_q & ~register_valid_q & ~second_valid_q & ~feeder_valid_q & ~(|lane_valid_q) & (~write_valid_q | last_item)));
 
 endmodule

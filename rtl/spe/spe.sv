@@ -256,24 +256,9 @@ module spe (
     .read_data(plane1_read_data[255:128])
   );
 
-  // read register and second register, words w+1 and w at the feeder
-  logic [255:0] read_register;
-  logic [255:0] second_register;
-  logic         read_clk;
-
-  clock_gate u_read_gate (
-    .clk(clk),
-    .enable(advance),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_register <= read_plane ? plane1_read_data : plane0_read_data;
-    second_register <= read_register;
-  end
-
   // feeder
+  logic [255:0] plane_read_data;
+  logic [255:0] read_register;
   logic [255:0] lane_u;
   logic [255:0] lane_xm;
   logic [255:0] lane_xp;
@@ -284,12 +269,13 @@ module spe (
   logic [31:0]  lane_c0;
   logic [31:0]  lane_c1;
 
+  assign plane_read_data = read_plane ? plane1_read_data : plane0_read_data;
+
   feeder u_feeder (
     .clk(clk),
     .scan_en(scan_en),
     .advance(advance),
-    .word(second_register),
-    .next_point(read_register[31:0]),
+    .plane_data(plane_read_data),
     .halo_xm(halo_xm_word),
     .halo_xp(halo_xp_word),
     .halo_ym(halo_ym_word),
@@ -308,7 +294,8 @@ module spe (
     .zm(lane_zm),
     .zp(lane_zp),
     .c0(lane_c0),
-    .c1(lane_c1)
+    .c1(lane_c1),
+    .read_word(read_register)
   );
 
   // lanes, each with its four scan chains in series
