@@ -52,15 +52,19 @@ module fp_mul (
   assign a_inf = a_special & (a[22:0] == 23'd0);
   assign b_inf = b_special & (b[22:0] == 23'd0);
 
-  // 12-bit slices of the significands
+  // significands with the hidden bit
   logic [23:0] a_significand;
   logic [23:0] b_significand;
 
   assign a_significand = {1'b1, a[22:0]};
   assign b_significand = {1'b1, b[22:0]};
 
-  // carry row of a 3:2 step
+  // carry rows of 3:2 steps
   function automatic logic [23:0] carry_of(input logic [23:0] x, input logic [23:0] y, input logic [23:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic logic [47:0] wide_carry_of(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
@@ -152,10 +156,6 @@ module fp_mul (
 
   // 2**46 <= product < 2**48
   assign product = product_sum + product_carry;
-
-  function automatic logic [47:0] wide_carry_of(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
 
   // normalise, the product's leading bit is bit 47 or 46
   logic        high;
