@@ -79,9 +79,11 @@ module spe_smoke_tb;
     return halo[(index / 256) * 1024 + link * 256 + index % 256];
   endfunction
 
+  int sent;
+
   always @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
-      automatic int sent = link_sent[link];
+      sent = link_sent[link];
       if (halo_valid[link] && halo_ready[link]) begin
         sent = sent + 1;
         link_sent[link] <= sent;
