@@ -57,18 +57,22 @@ $(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/
 $(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl)
 $(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb)
 $(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb)
+
+$(OUT)/$(1)/3_place.png: $(OUT)/$(1)/3_place.rpt flow/lib/image.py
+	klayout -zz -r flow/lib/image.py -rd boxes=$(OUT)/$(1)/3_place.boxes -rd png=$$@
 endef
 
 $(eval $(call level,lane,$(LANE_RTL)))
-$(eval $(call level,spe,$(SPE_RTL),$(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib))
+# the top reads the lane by its timing view, not its RTL
+$(eval $(call level,spe,$(filter-out rtl/lane/%,$(SPE_RTL)),$(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib))
 
 # the lane's abstract and its timing views, one corner a session
 $(eval $(call stage,lane,lane.lef,flow/lib/abstract.tcl,3_place.odb))
 $(eval $(call stage,lane,lane_slow.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=slow))
 $(eval $(call stage,lane,lane_fast.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=fast))
 
-lane: $(OUT)/lane/3_place.rpt $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
-spe: $(OUT)/spe/3_place.rpt
+lane: $(OUT)/lane/3_place.png $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
+spe: $(OUT)/spe/3_place.png
 
 clean-flow:
 	rm -rf $(OUT)/lane $(OUT)/spe

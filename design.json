@@ -62,7 +62,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/spe/config.mk",
+    "config": "flow/spe/setup.tcl",
     "sdc": [
       "constraints/spe_func.sdc"
     ]

@@ -29,15 +29,16 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.5
 
-# operands and flags from the feeder strip on the west, result back to the write
-# registers beside it, the clock in the middle; the adder tree's pairs stay together
+# operands and flags from the feeder strip on the west, the adder tree's pairs
+# together, the clock in the middle, and the result at the north end toward the
+# top write registers in the plane zone
 set west_pins {}
-foreach bus {c0 u c1 result} {
+foreach bus {c0 u c1 zp zm} {
   lappend west_pins {*}[bus_bits $bus 32]
 }
 lappend west_pins clk
 lappend west_pins {*}[bus_bits flag_next 5]
-foreach bus {zp zm yp ym xp xm} {
+foreach bus {yp ym xp xm result} {
   lappend west_pins {*}[bus_bits $bus 32]
 }
 set tracks [expr {int($core_height / 0.048)}]

@@ -8,7 +8,7 @@ set sdc_files [dict create func constraints/lane_func.sdc shift constraints/lane
 
 # floorplan targets
 set utilization 0.58
-set aspect 1.40
+set aspect 1.05
 set min_layer M2
 set max_layer M5
 set clock_min_layer M4

@@ -47,11 +47,11 @@ proc macro_lef {name} {
 # congestion relief and no scan flops or clock gates from synthesis
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# views of a hardened block, written by its own flow
+# views of a hardened block, written by its own flow beside this level's
 proc block_library {name corner} {
-  return build/flow/$name/${name}_$corner.lib
+  return [file dirname $::env(OUT)]/$name/${name}_$corner.lib
 }
 
 proc block_lef {name} {
-  return build/flow/$name/$name.lef
+  return [file dirname $::env(OUT)]/$name/$name.lef
 }

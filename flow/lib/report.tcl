@@ -42,6 +42,39 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set die [$block getDieArea]
 
+# boxes for the placement picture
+proc box_line {kind box} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  return [format "%s %.3f %.3f %.3f %.3f" $kind {*}$corners]
+}
+set file [open $out/3_place.boxes w]
+puts $file [box_line die $die]
+foreach blockage [$block getBlockages] {
+  puts $file [box_line channel [$blockage getBBox]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  } elseif {[string match fakeram* $name]} {
+    set kind sram
+  } elseif {[$master isBlock]} {
+    set kind block
+  } elseif {[string match SDFH* $name]} {
+    set kind flop
+  } elseif {[string match ICG* $name]} {
+    set kind gate
+  } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+    set kind buffer
+  } else {
+    set kind logic
+  }
+  puts $file [box_line $kind [$inst getBBox]]
+}
+close $file
+
 # congestion at global routing, for the record only
 utl::redirectStringBegin
 global_route -allow_congestion -verbose -congestion_report_file $out/3_place.congestion.rpt

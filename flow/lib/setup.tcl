@@ -20,11 +20,13 @@ proc read_views {} {
   read_libraries
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
   global macros blocks platform
   source $platform/liberty_suppressions.tcl
-  define_corners slow fast
-  foreach corner {slow fast} {
+  # the FF and SS files of a few RVT cells differ in their arcs, which is harmless here
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach library [cell_libraries $corner] {
       read_liberty -corner $corner $library
     }
@@ -37,10 +39,10 @@ proc read_libraries {} {
   }
 }
 
-proc read_database {file} {
+proc read_database {file {corners {slow fast}}} {
   global min_layer max_layer clock_min_layer
   read_db $file
-  read_libraries
+  read_libraries $corners
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 }

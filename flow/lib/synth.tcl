@@ -18,7 +18,9 @@ foreach name $blocks {
   lappend blackboxes --blackboxed-module $name
 }
 
-read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+# registers only: the SRAMs are macros, and arrays of registers clocked apart
+# by their own clock gates would stay unmapped as memories
+read_slang --top $design -D SYNTHESIS --ignore-assertions --no-implicit-memories {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 

@@ -1,0 +1,29 @@
+set design spe
+set clock_period 1111
+set macros {fakeram_256x128 fakeram7_64x256}
+set blocks {lane}
+
+# modes, the first is the one the flow repairs
+set sdc_files [dict create func constraints/spe_func.sdc shift constraints/spe_shift.sdc]
+
+# floorplan targets
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set lane_channel 10.8
+set feeder_width 10.8
+set halo_channel 32.0
+set pin_margin 3.024
+
+# scan: the top's core flops go ahead of each tile on that tile's chain, listed
+# south to north as the tiles stand, and the register clock's flops on chain 8
+set scan_enable scan_en
+set tile_order {6 7 4 5 2 3 0 1}
+set core_chains {}
+foreach tile $tile_order {
+  lappend core_chains [list "scan_in\[$tile\]" "u_lane_$tile/scan_in\[0\]"]
+}
+set scan_domains [dict create clk $core_chains reg_clk {{scan_in[8] scan_out[8]}}]
+
+# placement
+set place_density 0.60
