@@ -1,0 +1,72 @@
+#!/bin/bash
+# usage: tests/checks/run.sh LANE_PLACED_ODB LANE_FLOORPLAN_ODB
+# Runs each of the project's own checks on a bad input and passes only if every one fails.
+set -uo pipefail
+
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+cd "$root"
+placed=$1
+floorplan=$2
+bad=build/checks/bad
+mkdir -p "$bad"
+tech=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+survivors=0
+
+# a check counts only when it fails on the figure that the pattern matches, not for want of running
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  if ! "$@" > "$bad/$name.log" 2>&1 && grep -q -E "$pattern" "$bad/$name.log"; then
+    echo "$name: fails as it should, $(grep -E "$pattern" "$bad/$name.log" | head -n 1)"
+  else
+    echo "$name: did not fail on its bad input, see $bad/$name.log"
+    survivors=$((survivors + 1))
+  fi
+}
+
+# lane netlist from the placed database, stitched chains and no clock tree
+cat > "$bad/write_netlist.tcl" << EOF
+read_db $placed
+write_verilog $bad/lane.v
+EOF
+openroad -no_init -exit "$bad/write_netlist.tcl" > "$bad/write_netlist.log" 2>&1 || exit 1
+
+# four-state: the result queue's head valid bit keeps its value through reset
+sed 's/      head_valid_q <= 1.b0;/      head_valid_q <= head_valid_q;/' rtl/spe/result_queue.sv > "$bad/result_queue.sv"
+cmp -s rtl/spe/result_queue.sv "$bad/result_queue.sv" && { echo "four_state: the edit matched nothing"; exit 1; }
+design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+expect_failure four_state ', [1-9][0-9]* misses' scripts/check_four_state.sh ${design/rtl\/spe\/result_queue.sv/$bad/result_queue.sv}
+
+# SLVT: every RVT cell of the lane taken as SLVT
+sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$bad/lane.v" > "$bad/lane_slvt.v"
+expect_failure slvt 'over the limit' python3 scripts/check_slvt.py "$bad/lane_slvt.v"
+
+# channels and outline: 15 and 13 um channels in a die of aspect 1.42
+expect_failure channels 'outside 0 to 12 um' openroad -python -exit scripts/check_channels.py tests/checks/spe_wide.def "$tech" tests/checks/lane_box.lef
+expect_failure outline_top 'aspect within 1.0 to 1.3: no' openroad -python -exit scripts/check_outline.py tests/checks/spe_wide.def "$tech" tests/checks/lane_box.lef
+
+# outline: a lane floorplan with every tenth cell removed
+cat > "$bad/thin_floorplan.tcl" << EOF
+read_db $floorplan
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[incr index] % 10 == 0 && [[\$inst getMaster] getType] eq "CORE"} {
+    odb::dbInst_destroy \$inst
+  }
+}
+write_db $bad/lane_thin.odb
+EOF
+openroad -no_init -exit "$bad/thin_floorplan.tcl" > "$bad/thin_floorplan.log" 2>&1 || exit 1
+expect_failure outline_lane 'outside 57.0 to 59.0%' openroad -python -exit scripts/check_outline.py "$bad/lane_thin.odb"
+
+# scan shift: the first scan input in the netlist tied low, which cuts one chain
+sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" "$bad/lane.v" > "$bad/lane_cut.v"
+cmp -s "$bad/lane.v" "$bad/lane_cut.v" && { echo "scan_shift: the edit matched nothing"; exit 1; }
+expect_failure scan_shift '0 of 64 pattern bits intact' scripts/check_scan_shift.sh lane "$bad/lane_cut.v"
+
+# insertion: the placed lane before clock tree synthesis
+expect_failure insertion ', miss$' env DESIGN=lane NETLISTS="$bad/lane.v" sta -no_init -exit scripts/check_insertion.tcl
+
+echo "$survivors checks did not fail on their bad input"
+exit $((survivors > 0))
