@@ -1,4 +1,5 @@
 VERSION 5.8 ;
+# good input of the channel and outline checks: 8 um channels between the columns, 6 um between the rows, aspect 1.21
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN spe ;

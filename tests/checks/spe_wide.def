@@ -1,4 +1,5 @@
 VERSION 5.8 ;
+# bad input of the channel and outline checks: 15 um channels between the columns, 13 um above the second row, aspect 1.42
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN spe ;
