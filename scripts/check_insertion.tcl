@@ -23,12 +23,14 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design $design
 
+set annotated 0
 foreach corner $corners {
   set variable SPEF_[string toupper $corner]
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "note: no parasitics at $corner, so wires count as ideal there"
     continue
   }
+  incr annotated
   foreach entry $::env($variable) {
     if {[regexp {^([^=]+)=(.+)$} $entry -> instances file]} {
       foreach instance [get_cells $instances] {
@@ -37,6 +39,12 @@ foreach corner $corners {
     } else {
       read_spef -corner $corner $entry
     }
+  }
+}
+if {$annotated} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found 0 unannotated drivers} $annotation]} {
+    error "check_insertion: the parasitics leave nets out\n$annotation"
   }
 }
 
@@ -62,7 +70,9 @@ puts "[llength $sinks] clock sinks, [llength $macros] of them SRAM clock pins"
 # ("index corner ^max clock ^ ..."), because the pin properties merge the corners.
 sta::find_timing_cmd 1
 set extremes [dict create]
+set reached [dict create]
 foreach sink $sinks {
+  set seen {}
   foreach vertex [$sink vertices] {
     foreach min_max {max min} {
       set iterator [$vertex path_iterator rise $min_max]
@@ -71,6 +81,10 @@ foreach sink $sinks {
         lassign [$path tag] index corner edge clock clock_edge
         if {$corner ni $corners || $clock_edge ne "^"} {
           error "check_insertion: unexpected path tag [$path tag] at [get_full_name $sink]"
+        }
+        if {$corner ni $seen} {
+          lappend seen $corner
+          dict incr reached $corner
         }
         set arrival [expr {1e12 * [$path arrival]}]
         set key "$corner $clock"
@@ -91,6 +105,10 @@ foreach sink $sinks {
 
 set failed 0
 foreach corner $corners {
+  if {![dict exists $reached $corner] || [dict get $reached $corner] != [llength $sinks]} {
+    puts "$corner: a clock reaches [expr {[dict exists $reached $corner] ? [dict get $reached $corner] : 0}] of the sinks"
+    set failed 1
+  }
   foreach clock [lmap item [all_clocks] {get_name $item}] {
     if {![dict exists $extremes "$corner $clock"]} {
       puts "$corner $clock: no sink reached"
