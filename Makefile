@@ -18,7 +18,7 @@ YOSYS_VERSION := $(word 2,$(shell yosys -V 2>/dev/null))
 TOOLS := openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(NUM_CORES)
 LIBRARY := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/stamp.sh
 
-.PHONY: all flow lane spe ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all flow lane spe cts ci-flow check-floorplan early clean-flow FORCE
 all: flow
 flow: lane spe
 
@@ -58,6 +58,8 @@ $(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/e
 $(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb)
 $(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb)
 
+$(call stage,$(1),4_cts.odb,flow/lib/cts.tcl,3_place.odb,flow/$(1)/clock.tcl)
+
 $(OUT)/$(1)/3_place.png: $(OUT)/$(1)/3_place.rpt flow/lib/image.py
 	klayout -zz -r flow/lib/image.py -rd boxes=$(OUT)/$(1)/3_place.boxes -rd png=$$@
 endef
@@ -73,6 +75,25 @@ $(eval $(call stage,lane,lane_fast.lib,flow/lib/timing_model.tcl,3_place.odb,con
 
 lane: $(OUT)/lane/3_place.png $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
 spe: $(OUT)/spe/3_place.png
+
+# the clock tree, judged apart from the placement flow for now
+cts: $(OUT)/lane/4_cts.odb
+
+ci-flow:
+	scripts/ci_flow.sh
+
+# the floorplan and scan targets on each placed level
+check-floorplan: lane spe
+	for level in lane spe; do \
+	  BLOCK=$$level OUT=$(OUT)/$$level openroad -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(OUT)/$$level/check_floorplan.log 2>&1 || { grep -E "FAIL|Error" $(OUT)/$$level/check_floorplan.log; exit 1; }; \
+	  tail -1 $(OUT)/$$level/check_floorplan.log; \
+	done
+
+# constraints and taps of both levels before routing
+early: lane spe
+	signoff run signoff/lane.toml -j $(NUM_CORES) --early $(OUT)/lane/3_place.odb --out build/signoff_lane_early
+	signoff run signoff/spe.toml -j $(NUM_CORES) --early $(OUT)/spe/3_place.odb --out build/signoff_spe_early
 
 clean-flow:
 	rm -rf $(OUT)/lane $(OUT)/spe

@@ -8,4 +8,6 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
+# supplies of the cells added here
+global_connect
 write_db $out/3_place.odb

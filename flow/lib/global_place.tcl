@@ -25,4 +25,6 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[[ord::get_db_bloc
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
+# supplies of the cells added here
+global_connect
 write_db $out/3_1_global.odb

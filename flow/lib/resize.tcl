@@ -8,4 +8,6 @@ estimate_parasitics -placement
 source flow/$level/eco.tcl
 
 report_worst_slack -max
+# supplies of the cells added here
+global_connect
 write_db $out/3_2_resized.odb

@@ -6,6 +6,7 @@ set -euo pipefail
 stamp=$1
 shift
 next=$(mktemp "$stamp.XXXXXX")
+chmod 644 "$next"
 for input in "$@"; do
   if [[ -f $input ]]; then
     printf '%s %s\n' "$(sha256sum < "$input" | cut -c1-64)" "$input"
