@@ -86,17 +86,7 @@ module halo_buffer #(
     assign bank_write[b] = ~bank_read[b] & slot_free[b] & (link_match[b] | stage_hit[0] | stage_hit[1]);
     assign bank_address[b] = bank_read[b] ? read_index_q[ADDRESS_BITS:1] : write_count[b][ADDRESS_BITS-1:0];
 
-    always_comb begin
-      if (stage_hit[0]) begin
-        bank_write_data[b] = stage_beat[0];
-      end
-      else if (stage_hit[1]) begin
-        bank_write_data[b] = stage_beat[1];
-      end
-      else begin
-        bank_write_data[b] = link_beat_q;
-      end
-    end
+    assign bank_write_data[b] = stage_hit[0] ? stage_beat[0] : stage_hit[1] ? stage_beat[1] : link_beat_q;
 
     always_ff @(posedge clk) begin
       if (reset) begin

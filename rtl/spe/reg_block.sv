@@ -66,6 +66,7 @@ module reg_block (
   logic [31:0] c1_table [16];
   logic        command_valid_q;
   logic [2:0]  command_op_q;
+  logic [31:0] coef_read;
   logic [31:0] read_value;
   logic [31:0] holding_q;
   logic        holding_clock;
@@ -307,6 +308,8 @@ module reg_block (
   assign coef_c1 = c1_table[coef_index];
 
   // read mux and holding register
+  assign coef_read = address_q[0] ? c1_table[address_q[4:1]] : c0_table[address_q[4:1]];
+
   always_comb begin
     case (address_q)
       ADDRESS_STATUS: read_value = {sweep_number, 12'd0, active_op, busy};
@@ -314,7 +317,7 @@ module reg_block (
       ADDRESS_BOUND_LO: read_value = bound_lo_q;
       ADDRESS_BOUND_HI: read_value = bound_hi_q;
       ADDRESS_COEF_LEN: read_value = {27'd0, coef_len_q};
-      default: read_value = !coef_address ? 32'd0 : address_q[0] ? c1_table[address_q[4:1]] : c0_table[address_q[4:1]];
+      default: read_value = coef_address ? coef_read : 32'd0;
     endcase
   end
 

@@ -54,11 +54,14 @@ module result_queue (
   // tail entries
   for (genvar k = 0; k < 3; k++) begin : g_tail
     logic [255:0] entry_q;
+    logic         tail_load;
     logic         tail_clock;
+
+    assign tail_load = push_to_tail & (tail_write_q == k);
 
     clock_gate u_tail_gate (
       .clk(clk),
-      .enable(push_to_tail & (tail_write_q == k)),
+      .enable(tail_load),
       .test_enable(scan_en),
       .gated_clk(tail_clock)
     );
