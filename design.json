@@ -43,6 +43,10 @@
   "bench": {
     "top": "spe_tb",
     "files": [
+      "tb/spe_bench_package.sv",
+      "tb/halo_link_driver.sv",
+      "tb/output_monitor.sv",
+      "tb/register_host.sv",
       "tb/spe_tb.sv"
     ],
     "inc": [],
@@ -50,8 +54,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=alternate",
+      "+test=special",
+      "+test=registers",
+      "+test=phases",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

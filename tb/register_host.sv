@@ -15,9 +15,11 @@ module register_host
   input  logic [31:0] reg_rdata
 );
 
-  // last access
+  // last access, with the times at which reg_req last rose and fell at the pin
   realtime raise_time;
   realtime acknowledge_time;
+  realtime pin_raise_time;
+  realtime pin_lower_time;
   int attempts;
   realtime raise_times [$];
 
@@ -29,6 +31,8 @@ module register_host
   int completed;
   logic [31:0] results [int];
   realtime acknowledge_times [int];
+  realtime pin_raise_times [int];
+  realtime pin_lower_times [int];
   int attempt_counts [int];
 
   int limit_cycles;
@@ -65,9 +69,13 @@ module register_host
     wait (completed > ticket);
     rdata = results[ticket];
     acknowledge_time = acknowledge_times[ticket];
+    pin_raise_time = pin_raise_times[ticket];
+    pin_lower_time = pin_lower_times[ticket];
     attempts = attempt_counts[ticket];
     results.delete(ticket);
     acknowledge_times.delete(ticket);
+    pin_raise_times.delete(ticket);
+    pin_lower_times.delete(ticket);
     attempt_counts.delete(ticket);
   endtask
 
@@ -118,6 +126,7 @@ module register_host
           tries++;
           accesses++;
           @(negedge reg_clk);
+          pin_raise_times[completed] = $realtime;
           reg_req = 1'b1;
           reg_we = write;
           reg_addr = address;
@@ -136,6 +145,7 @@ module register_host
             end
           end
           @(negedge reg_clk);
+          pin_lower_times[completed] = $realtime;
           reg_req = 1'b0;
           if (!complete && cycles > limit_cycles) begin
             fail($sformatf("register port: no reg_ack for %s of 0x%02h", write ? "write" : "read", address));

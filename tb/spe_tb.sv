@@ -12,6 +12,9 @@ module spe_tb;
   // a command reports idle with at most this many of its beats still in the result queue
   localparam int QUEUE_ENTRIES = 4;
 
+  // beats that a link takes while nothing reads it
+  localparam int HALO_BEATS = 131;
+
   // clocks and resets
   real clock_period_ns;
   real register_phase_ns;
@@ -193,8 +196,8 @@ module spe_tb;
   int register_resets = 0;
   int phase = PHASE_IDLE;
   int sweep_number = 1;
-  realtime core_reset_act_time;
-  realtime register_reset_act_time;
+  realtime core_reset_fall_time;
+  realtime core_reset_rise_time;
   string test;
   int seed;
 
@@ -450,8 +453,9 @@ module spe_tb;
     end
   endtask
 
+  // bits above the code are ignored, so they carry random values
   task automatic command(input logic [2:0] op);
-    register_write(ADDRESS_COMMAND, {29'd0, op});
+    register_write(ADDRESS_COMMAND, {random_word() >> 3, op});
   endtask
 
   task automatic configure_case(input int entries);
@@ -580,7 +584,7 @@ module spe_tb;
     longint column_end;
     epoch = core_resets;
     first = skip_first ? 1 : 0;
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
     if (epoch != core_resets) return;
     push_column(first);
     column_end = stream_end(LINK_XM);
@@ -606,6 +610,7 @@ module spe_tb;
       if (!rst_n && core_low_samples + 1 >= length) begin
         @(negedge clk);
         rst_n = 1'b1;
+        core_reset_rise_time = $realtime;
         break;
       end
     end
@@ -647,6 +652,7 @@ module spe_tb;
     end
     rst_n = 1'b0;
     core_resets++;
+    core_reset_fall_time = $realtime;
     fork
       release_core_reset(4);
       if (with_register) begin
@@ -655,7 +661,6 @@ module spe_tb;
     join_none
     @(posedge clk);
     @(posedge clk);
-    core_reset_act_time = $realtime;
     @(negedge clk);
     for (int link = 0; link < LINKS; link++) begin
       link_flush(link);
@@ -680,9 +685,6 @@ module spe_tb;
     fork
       release_register_reset(4);
     join_none
-    @(posedge reg_clk);
-    @(posedge reg_clk);
-    register_reset_act_time = $realtime;
     do begin
       @(negedge clk);
     end while (!reg_rst_n || register_reset_now);
@@ -742,7 +744,7 @@ module spe_tb;
     real mean;
     longint column_end;
     read_case("workload");
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
     push_column(0);
     column_end = stream_end(LINK_XM);
     push_halos(1, case_sweeps, 0);
@@ -780,7 +782,7 @@ module spe_tb;
     epoch = core_resets;
     random_links_gaps();
     random_backpressure();
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
     push_column(0);
     column_end = stream_end(LINK_XM);
     push_halos(1, case_sweeps, 0);
@@ -868,6 +870,12 @@ module spe_tb;
       register_write(ADDRESS_COEF_LEN, 32'(length));
       register_check(ADDRESS_COEF_LEN, 32'(length), "COEF_LEN in range");
     end
+    register_write(ADDRESS_COEF_LEN, 32'hffff_ffe5);
+    register_check(ADDRESS_COEF_LEN, 32'd5, "COEF_LEN after writing ffffffe5");
+    register_write(ADDRESS_COEF_LEN, 32'h0000_0020);
+    register_check(ADDRESS_COEF_LEN, 32'd5, "COEF_LEN after writing 20");
+    register_write(ADDRESS_COEF_LEN, 32'hffff_fff1);
+    register_check(ADDRESS_COEF_LEN, 32'd5, "COEF_LEN after writing fffffff1");
 
     // operations other than 1 to 4 start nothing
     foreach (no_operation[i]) begin
@@ -878,7 +886,7 @@ module spe_tb;
 
     // a five-sweep RUN of case coef with writes while it runs
     read_case("coef");
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
     push_column(0);
     column_end = stream_end(LINK_XM);
     push_halos(1, case_sweeps, 0);
@@ -955,7 +963,7 @@ module spe_tb;
     read_case("phases_a");
     random_links_gaps();
     random_backpressure();
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
 
     // LOAD before any beat of the next phase is offered
     push_column(0);
@@ -981,18 +989,25 @@ module spe_tb;
     push_halos(2, 3, 0);
     expect_sweeps(2, 3, "RUN 2");
 
-    // the neighbours' last results follow on every link
+    // the neighbours' last results follow on every link; once RUN is done, each link holds 131 of them
     push_random_beats(WORDS);
     for (int link = 0; link < LINKS; link++) begin
       discard_end[link] = stream_end(link);
     end
     step_run(2, epoch);
+    repeat (400) @(posedge clk);
+    @(negedge clk);
+    for (int link = 0; link < LINKS; link++) begin
+      if (link_waiting(link) != WORDS - HALO_BEATS) begin
+        fail($sformatf("idle halo_%s took %0d beats, expected %0d", link_name(link), WORDS - link_waiting(link), HALO_BEATS));
+      end
+    end
     step_discard(discard_end, epoch);
     check_nothing_pending();
 
     // second problem, after an odd number of sweeps
     read_case("phases_b");
-    configure_case(case_coef_len());
+    configure_case(COEFFICIENT_ENTRIES);
     push_column(0);
     step_load(stream_end(LINK_XM), epoch);
     check_nothing_pending();
@@ -1031,58 +1046,67 @@ module spe_tb;
     end
   endtask
 
-  // a core reset (with_register: both resets) asserted at every clk cycle across register requests
+  // a core reset (with_register: both resets) asserted at every clk cycle across register requests.
+  // Outcomes that the interface leaves free lie within about two reg_clk cycles of the reset's edges.
   task automatic sweep_core_reset(input bit with_register, input int last_delay);
     logic [7:0] addresses [4];
-    logic [31:0] values_before [4];
+    logic [31:0] values_earlier [4];
     logic [31:0] values_new [4];
+    int fixed;
     addresses[0] = ADDRESS_SWEEPS;
     addresses[1] = ADDRESS_COEF_LEN;
     addresses[2] = coefficient_address(7, 1);
     addresses[3] = ADDRESS_BOUND_HI;
-    values_before = '{32'h0000_5a5a, 32'd5, 32'h3f80_0000, 32'hc0a0_0000};
+    values_earlier = '{32'h0000_5a5a, 32'd5, 32'h3f80_0000, 32'hc0a0_0000};
     values_new = '{32'h0000_1234, 32'd11, 32'h4120_0000, 32'h7f7f_ffff};
+    fixed = 0;
     for (int kind = 0; kind < 2; kind++) begin
       for (int delay = 0; delay <= last_delay; delay++) begin
         int pick;
         bit write;
+        bit strict_new;
+        bit strict_old;
         logic [31:0] data;
         logic [31:0] after;
-        realtime acknowledge;
-        int attempts;
-        realtime difference;
         pick = (delay + kind) % 4;
         write = (kind == 0);
-        register_write(addresses[pick], values_before[pick]);
+        register_write(addresses[pick], values_earlier[pick]);
         fork
           begin
             repeat (2) @(posedge reg_clk);
             u_host.access(write, addresses[pick], values_new[pick], data);
-            acknowledge = u_host.acknowledge_time;
-            attempts = u_host.attempts;
           end
           begin
             repeat (delay) @(posedge clk);
             core_reset_pulse(with_register, 0);
           end
         join
-        difference = acknowledge - core_reset_act_time;
+        if (write) begin
+          strict_new = u_host.attempts > 1 || u_host.pin_lower_time > core_reset_rise_time + 10.0;
+          strict_old = u_host.attempts == 1 && u_host.pin_lower_time < core_reset_rise_time - 10.0;
+        end
+        else begin
+          strict_new = u_host.attempts > 1 || u_host.pin_raise_time >= core_reset_fall_time + 5.0;
+          strict_old = u_host.attempts == 1 && u_host.acknowledge_time < core_reset_fall_time;
+        end
+        fixed += (strict_new || strict_old) ? 1 : 0;
         register_read(addresses[pick], after);
         if (write) begin
           check_outcome($sformatf("write of 0x%02h, reset %0d cycles in", addresses[pick], delay), 1,
-                        after, values_before[pick], values_new[pick], reset_value(addresses[pick]),
-                        attempts > 1 || difference > 6.0, difference < -25.0);
+                        after, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
+                        strict_new, strict_old);
         end
         else begin
           check_outcome($sformatf("read of 0x%02h, reset %0d cycles in", addresses[pick], delay), 0,
-                        data, values_before[pick], values_new[pick], reset_value(addresses[pick]),
-                        attempts > 1 || difference > 25.0, difference < 0.0);
+                        data, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
+                        strict_new, strict_old);
           if (after !== reset_value(addresses[pick])) begin
             fail($sformatf("register 0x%02h reads %h after core reset", addresses[pick], after));
           end
         end
       end
     end
+    $display("reset sweep: %0d requests, %0d with one allowed outcome", 2 * (last_delay + 1), fixed);
   endtask
 
   // a register reset asserted at every reg_clk cycle across register requests; the core keeps its values
