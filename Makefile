@@ -23,14 +23,15 @@ all: flow
 flow: lane spe
 
 # Every result has a stamp beside it that holds the content hashes of its inputs,
-# among them the stamp of the result before it; the stamp is rewritten only when
-# a hash changes, so a result is rebuilt on a change of content, not of date.
+# among them the result before it; the stamp is rewritten only when a hash
+# changes, so a result is rebuilt on a change of content, not of date, and an
+# unchanged result stops the rebuild there.
 
 # $(1) level, $(2) RTL files, $(3) views of hardened blocks
 define synthesis
 $(OUT)/$(1)/1_synth.v.stamp: FORCE $(3)
 	@mkdir -p $$(@D)
-	@flow/lib/stamp.sh $$@ $(2) $(addsuffix .stamp,$(3)) flow/lib/synth.tcl $(LIBRARY) flow/$(1)/setup.tcl $(TOOLS)
+	@flow/lib/stamp.sh $$@ $(2) $(3) flow/lib/synth.tcl $(LIBRARY) flow/$(1)/setup.tcl $(TOOLS)
 $(OUT)/$(1)/1_synth.v: $(OUT)/$(1)/1_synth.v.stamp
 	@echo "synthesis $(1)"
 	BLOCK=$(1) OUT=$(OUT)/$(1) RTL_FILES="$(2)" yosys -c flow/lib/synth.tcl > $(OUT)/$(1)/1_synth.log 2>&1 \
@@ -41,7 +42,7 @@ endef
 # $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
 define stage
 $(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4)
-	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4).stamp $(3) $(5) $(6) \
+	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) \
 	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(TOOLS)
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
 	@echo "$(2) $(1)"
@@ -52,13 +53,13 @@ endef
 # $(1) level, $(2) RTL files, $(3) views of hardened blocks
 define level
 $(call synthesis,$(1),$(2),$(3))
-$(call stage,$(1),2_floorplan.odb,flow/lib/floorplan.tcl,1_synth.v,flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl)
-$(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/lib/scan.tcl)
-$(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl)
-$(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb)
-$(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb)
+$(call stage,$(1),2_floorplan.odb,flow/lib/floorplan.tcl,1_synth.v,flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(3))
+$(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/lib/scan.tcl $(3))
+$(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl $(3))
+$(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb,$(3))
+$(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb,$(3))
 
-$(call stage,$(1),4_cts.odb,flow/lib/cts.tcl,3_place.odb,flow/$(1)/clock.tcl)
+$(call stage,$(1),4_cts.odb,flow/lib/cts.tcl,3_place.odb,flow/$(1)/clock.tcl $(3))
 
 $(OUT)/$(1)/3_place.png: $(OUT)/$(1)/3_place.rpt flow/lib/image.py
 	klayout -zz -r flow/lib/image.py -rd boxes=$(OUT)/$(1)/3_place.boxes -rd png=$$@
@@ -72,9 +73,10 @@ $(eval $(call level,spe,$(filter-out rtl/lane/%,$(SPE_RTL)),$(OUT)/lane/lane.lef
 $(eval $(call stage,lane,lane.lef,flow/lib/abstract.tcl,3_place.odb))
 $(eval $(call stage,lane,lane_slow.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=slow))
 $(eval $(call stage,lane,lane_fast.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=fast))
+$(eval $(call stage,lane,lane_typical.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=typical))
 
-lane: $(OUT)/lane/3_place.png $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
-spe: $(OUT)/spe/3_place.png
+lane: $(OUT)/lane/3_place.png $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib $(OUT)/lane/lane_typical.lib
+spe: $(OUT)/spe/3_place.png $(OUT)/lane/lane_typical.lib
 
 # the clock tree, judged apart from the placement flow for now
 cts: $(OUT)/lane/4_cts.odb

@@ -24,6 +24,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Both resets are asynchronous at the pin and go only into the two-flop reset
 # synchronizers, so their paths are bounded like the crossings, without hold.
+# The input delays give the paths a start, the bound then replaces their check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 # every name in the constraints matches an object
 utl::redirectStringBegin
-read_constraints func
+read_constraints func 0
 set text [utl::redirectStringEnd]
 foreach line [split $text \n] {
   if {[regexp {WARNING|ERROR} $line]} {

@@ -4,10 +4,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=4
-out=build/flow
+out=${FLOW_OUT:-build/flow}
 
 make NUM_CORES=$threads OUT=$out $out/lane/3_place.odb $out/lane/lane.lef $out/lane/lane_slow.lib \
-  $out/lane/lane_fast.lib $out/spe/1_synth.v
+  $out/lane/lane_fast.lib $out/lane/lane_typical.lib $out/spe/1_synth.v
 
 BLOCK=lane OUT=$out/lane NUM_CORES=$threads DATABASE=$out/lane/3_place.odb \
   openroad -threads $threads -no_init -exit scripts/check_flow.tcl > $out/lane/check_flow.log 2>&1 \

@@ -16,10 +16,8 @@ foreach {domain chains} $scan_domains {
   scan_stitch $domain $resolved
 }
 
-# port buffers; buffer_ports skips the scan enable, which is under case analysis
+# port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[[ord::get_db_block] findBTerm $scan_enable] getNet] getName]] \
-  -buffer_name scan_enable_buffer -net_name scan_enable_buffered
 
 # the placement that counts, with the chains and buffers in
 global_placement -timing_driven -routability_driven -density $place_density

@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 
 read_database $out/3_place.odb
-read_constraints func
+read_constraints func 0
 estimate_parasitics -placement
 set report $out/3_place.rpt
 set block [ord::get_db_block]
@@ -39,8 +39,19 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set free_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
 set die [$block getDieArea]
+
+# timing on the placement's wire estimate, before global routing replaces it
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
 
 # boxes for the placement picture
 proc box_line {kind box} {
@@ -77,7 +88,7 @@ close $file
 
 # congestion at global routing, for the record only
 utl::redirectStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $out/3_place.congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $out/3_place.congestion.rpt
 set text [utl::redirectStringEnd]
 set file [open $out/3_place.grt.rpt w]
 puts $file $text
@@ -90,14 +101,14 @@ puts $file [format "level %s" $level]
 puts $file [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 puts $file [format "cells %d" $cells]
 puts $file [format "cell_area_um2 %.1f" $area]
-puts $file [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
+puts $file [format "utilization_pct %.1f" [expr {100.0 * $area / $free_area}]]
 puts $file [format "flops %d" $flops]
 puts $file [format "clock_gates %d" $gates]
 dict for {flavour count} $counts {
   puts $file [format "vt_%s_pct %.1f" $flavour [expr {100.0 * $count / max(1, $cells)}]]
 }
-puts $file [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $file [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $file [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $file [format "setup_wns_ps %.1f" $setup_wns]
+puts $file [format "setup_tns_ps %.1f" $setup_tns]
+puts $file [format "hold_wns_ps %.1f" $hold_wns]
 puts $file [format "overflow %d" $overflow]
 close $file

@@ -26,12 +26,15 @@ proc read_libraries {{corners {slow fast}}} {
   # the FF and SS files of a few RVT cells differ in their arcs, which is harmless here
   suppress_message STA 1111
   define_corners {*}$corners
+  # The SRAMs' one typical view serves every corner. OpenSTA keeps the first
+  # read of a library name and warns at the second (STA-1140).
+  suppress_message STA 1140
   foreach corner $corners {
     foreach library [cell_libraries $corner] {
       read_liberty -corner $corner $library
     }
     foreach name $macros {
-      read_liberty -corner $corner [macro_library $name $corner]
+      read_liberty -corner $corner [macro_library $name typical]
     }
     foreach name $blocks {
       read_liberty -corner $corner [block_library $name $corner]
@@ -47,10 +50,16 @@ proc read_database {file {corners {slow fast}}} {
   set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 }
 
-# the mode's constraints with the kit's wire model, clock wires on M5
-proc read_constraints {mode} {
-  global platform sdc_files
+# The mode's constraints with the kit's wire model, clock wires on M5. The flow
+# leaves the scan enable free, so that repair buffers its net and sees the shift
+# paths into the scan inputs beside the functional ones; reports and sign-off
+# hold it as each mode says.
+proc read_constraints {mode {scan_enable_free 1}} {
+  global platform sdc_files scan_enable
   read_sdc [dict get $sdc_files $mode]
+  if {$scan_enable_free} {
+    unset_case_analysis [get_ports $scan_enable]
+  }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
