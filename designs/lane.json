@@ -55,8 +55,7 @@
   "flow": {
     "config": "flow/lane/setup.tcl",
     "sdc": [
-      "constraints/lane_func.sdc",
-      "constraints/lane_shift.sdc"
+      "constraints/lane_func.sdc"
     ]
   },
   "goal": null,

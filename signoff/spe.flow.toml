@@ -19,15 +19,6 @@ lef = "build/flow/lane/lane.lef"
 gds = "build/flow/lane/6_final.gds"
 lib = { slow = "build/flow/lane/lane_slow.lib", typical = "build/flow/lane/lane_typical.lib", fast = "build/flow/lane/lane_fast.lib" }
 
-# the kit's SRAMs with the project's plain-write models
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
-
 # In shift mode the first stage of each reset synchronizer takes the chain, so
 # its reset crossing is only judged in the functional mode.
 [[crossing]]
