@@ -45,7 +45,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=alternate",
-      "+test=special"
+      "+test=special",
+      "+test=registers",
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",

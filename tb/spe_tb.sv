@@ -200,6 +200,7 @@ module spe_tb;
   realtime core_reset_rise_time;
   string test;
   int seed;
+  real watchdog_ns;
 
   // case data, with bit 32 or 256 marking an entry that the file did not fill
   logic [32:0] case_config [0:CONFIG_WORDS];
@@ -458,12 +459,15 @@ module spe_tb;
     register_write(ADDRESS_COMMAND, {random_word() >> 3, op});
   endtask
 
+  // stops after a core reset
   task automatic configure_case(input int entries);
+    int epoch;
+    epoch = core_resets;
     phase = PHASE_CONFIGURE;
     register_write(ADDRESS_BOUND_LO, config_word(2));
     register_write(ADDRESS_BOUND_HI, config_word(3));
     register_write(ADDRESS_COEF_LEN, config_word(1));
-    for (int i = 0; i < entries; i++) begin
+    for (int i = 0; i < entries && epoch == core_resets; i++) begin
       register_write(coefficient_address(i, 0), config_word(4 + 2 * i));
       register_write(coefficient_address(i, 1), config_word(5 + 2 * i));
     end
@@ -708,7 +712,7 @@ module spe_tb;
     join
   endtask
 
-  // random inputs before the first reset, which is the only state the bench assumes nothing of
+  // random traffic before the first reset, which nothing judges
   task automatic random_start();
     for (int link = 0; link < LINKS; link++) begin
       link_endless(link, 1);
@@ -774,7 +778,8 @@ module spe_tb;
     end
   endtask
 
-  // random gaps on every link and random backpressure, redrawn for every command
+  // random gaps on every link and random backpressure, redrawn for every command. In RUN the halos
+  // are offered from its start and one link at a time is slow, so that each link runs dry on its own.
   task automatic test_random(input string name);
     int epoch;
     longint column_end;
@@ -785,16 +790,32 @@ module spe_tb;
     configure_case(COEFFICIENT_ENTRIES);
     push_column(0);
     column_end = stream_end(LINK_XM);
-    push_halos(1, case_sweeps, 0);
     step_load(column_end, epoch);
     random_links_gaps();
     random_backpressure();
     expect_column("SEND");
     step_send(epoch);
-    random_links_gaps();
     random_backpressure();
+    push_halos(1, case_sweeps, 0);
     expect_sweeps(1, case_sweeps, "RUN");
-    step_run(case_sweeps, epoch);
+    fork
+      step_run(case_sweeps, epoch);
+      rotate_slow_link();
+    join
+  endtask
+
+  task automatic rotate_slow_link();
+    int slow;
+    do begin
+      @(negedge clk);
+    end while (phase != PHASE_RUN);
+    while (phase == PHASE_RUN) begin
+      slow = $urandom_range(LINKS - 1);
+      for (int link = 0; link < LINKS; link++) begin
+        link_gaps(link, link == slow ? $urandom_range(90, 70) : $urandom_range(30), link == slow ? 10 : 0);
+      end
+      repeat ($urandom_range(400, 150)) @(negedge clk);
+    end
   endtask
 
   // out_ready alternates every cycle while every link offers a beat in every cycle
@@ -941,6 +962,18 @@ module spe_tb;
     command(OP_RUN);
     register_check(ADDRESS_STATUS, {16'(sweep_number), 16'd0}, "STATUS after RUN of 0 sweeps");
     repeat (100) @(posedge clk);
+
+    // LOAD restarts the sweep number and the coefficient index, which five sweeps left at 2
+    random_links_gaps();
+    random_backpressure();
+    push_column(0);
+    column_end = stream_end(LINK_XM);
+    push_halos(1, case_sweeps, 0);
+    step_load(column_end, epoch);
+    expect_column("SEND after a second LOAD");
+    step_send(epoch);
+    expect_sweeps(1, case_sweeps, "RUN after a second LOAD");
+    step_run(case_sweeps, epoch);
   endtask
 
   task automatic wait_transfers(input longint count);
@@ -1147,9 +1180,14 @@ module spe_tb;
   endtask
 
   // a reset of the given kind (0 core, 1 register, 2 both) in the middle of each phase; offered tells
-  // that the last core reset offered the case's first beats
+  // that the last core reset offered the case's first beats. From the second phase on, plane 0 holds the
+  // case's column when the reset comes, and keeps it.
   task automatic reset_in_phases(input int kind, input bit offered);
-    for (int target = PHASE_CONFIGURE; target <= PHASE_DISCARD; target++) begin
+    int targets [5];
+    targets = '{PHASE_CONFIGURE, PHASE_SEND, PHASE_RUN, PHASE_LOAD, PHASE_DISCARD};
+    foreach (targets[i]) begin
+      int target;
+      target = targets[i];
       fork
         begin
           if (target == PHASE_DISCARD) begin
@@ -1200,7 +1238,7 @@ module spe_tb;
     end
     case (target)
       PHASE_SEND: wait_transfers(base + $urandom_range(200, 10));
-      PHASE_RUN: wait_transfers(base + ((case_sweeps > 1 && $urandom_range(1) == 1) ? WORDS - 6 : $urandom_range(200, 10)));
+      PHASE_RUN: wait_transfers(base + ($urandom_range(1) == 1 ? WORDS - 6 : $urandom_range(200, 10)));
       default: repeat ($urandom_range(200, 10)) @(posedge clk);
     endcase
     case (kind)
@@ -1208,6 +1246,22 @@ module spe_tb;
       1: register_reset_with_access(ADDRESS_BOUND_HI, config_word(3));
       default: core_reset_pulse(1, 1);
     endcase
+    // a configuration write that the reset met is still performed after it
+    if (kind != 1 && target != PHASE_CONFIGURE) begin
+      after_core_reset(1);
+    end
+  endtask
+
+  // the element is idle with the register map at its reset values; column_kept: plane 0 still holds
+  // the case's column, which SEND then returns
+  task automatic after_core_reset(input bit column_kept);
+    register_check(ADDRESS_STATUS, 32'h0001_0000, "STATUS after core reset");
+    register_check(ADDRESS_COEF_LEN, 32'd1, "COEF_LEN after core reset");
+    register_check(ADDRESS_SWEEPS, 32'd0, "SWEEPS after core reset");
+    if (column_kept) begin
+      expect_column("SEND after core reset");
+      step_send(core_resets);
+    end
   endtask
 
   task automatic wait_count(input int link, input longint count);
@@ -1266,13 +1320,6 @@ module spe_tb;
     case_sequence(1);
   endtask
 
-  // watchdog
-  initial begin
-    #(2_000_000);
-    fail("watchdog: the run did not end");
-    $finish;
-  end
-
   initial begin
     clock_period_ns = 1.111;
     seed = 1;
@@ -1284,6 +1331,20 @@ module spe_tb;
     register_phase_ns = real'($urandom_range(4999)) / 1000.0;
     $display("test %s seed %0d clk %0.3f ns reg_clk 5.000 ns phase %0.3f ns", test, seed, clock_period_ns,
              register_phase_ns);
+
+    // watchdog, at about three times the run's length
+    case (test)
+      "registers": watchdog_ns = 200_000.0;
+      "reset_core", "reset_reg", "reset_both": watchdog_ns = 150_000.0;
+      default: watchdog_ns = 60_000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+        $finish;
+      end
+    join_none
 
     fork
       forever begin
@@ -1314,6 +1375,7 @@ module spe_tb;
     endcase
 
     check_nothing_expected();
+    $display("run ends at %0.0f ns, cycle %0d, %0d register accesses", $realtime, cycle, u_host.accesses);
     if (failures == 0) begin
       $display("BENCH PASS");
     end
