@@ -72,7 +72,8 @@
   "model": "model/spe_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "lane"
   ],
   "platform": "asap7",
   "flow": {
