@@ -274,13 +274,13 @@ if {$level eq "spe"} {
       }
       if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]} {
         set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
-        if {$gap > [dict get $target channel] + 1e-6 && $gap < [um [$box dx]]} {
+        if {$gap > [dict get $target channel] + 1e-6 && $gap < [um [$box getDX]]} {
           fail [format "channels: %.2f um between %s and %s" $gap [$inst getName] [$other getName]]
         }
       }
       if {[$other_box xMin] == [$box xMin] && [$other_box yMin] > [$box yMax]} {
         set gap [um [expr {[$other_box yMin] - [$box yMax]}]]
-        if {$gap > [dict get $target channel] + 1e-6 && $gap < [um [$box dy]]} {
+        if {$gap > [dict get $target channel] + 1e-6 && $gap < [um [$box getDY]]} {
           fail [format "channels: %.2f um between %s and %s" $gap [$inst getName] [$other getName]]
         }
       }
@@ -319,6 +319,42 @@ if {$level eq "spe"} {
         break
       }
     }
+  }
+}
+
+# the halo channel between the bank columns holds its registers in under 60% of
+# its rows (design review R5 planned 44%)
+if {$level eq "spe"} {
+  set west {}
+  set east {}
+  foreach inst $srams {
+    if {[string match u_halo_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend [expr {[$inst getOrient] eq "MY" ? "west" : "east"}] $box
+    }
+  }
+  set x1 [um [tcl::mathfunc::max {*}[lmap box $west {$box xMax}]]]
+  set x2 [um [tcl::mathfunc::min {*}[lmap box $east {$box xMin}]]]
+  set y1 [um [tcl::mathfunc::min {*}[lmap box [concat $west $east] {$box yMin}]]]
+  set y2 [um [tcl::mathfunc::max {*}[lmap box [concat $west $east] {$box yMax}]]]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] >= $x1 - 1e-3 && [um [$box xMax]] <= $x2 + 1e-3 && [um [$box yMin]] >= $y1 && [um [$box yMax]] <= $y2} {
+      set rows [expr {$rows + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [um [$box xMin]] >= $x1 && [um [$box xMax]] <= $x2 && [um [$box yMin]] >= $y1 && [um [$box yMax]] <= $y2} {
+      set used [expr {$used + [cell_area $inst]}]
+    }
+  }
+  set share [expr {$rows > 0 ? $used / $rows : 1.0}]
+  puts [format "halo channel %.1f x %.1f um, %.0f%% of its rows used" [expr {$x2 - $x1}] [expr {$y2 - $y1}] [expr {100 * $share}]]
+  if {$share > 0.60} {
+    fail [format "halo channel: %.0f%% of its rows used" [expr {100 * $share}]]
   }
 }
 

@@ -40,7 +40,8 @@ set array_width [expr {2 * $lane_width + $lane_channel}]
 set array_height [expr {4 * $lane_height + 3 * $lane_channel}]
 set halo_width [expr {2 * $bank_width + $halo_channel}]
 set core_width [snap [expr {$halo_width + $feeder_width + $array_width}] $site_width]
-set core_height [snap $array_height $row_height]
+# a row to spare, since the tiles snap to the tracks above the core's edge
+set core_height [snap [expr {$array_height + $row_height}] $row_height]
 set south_strip [expr {$core_height - 4 * $bank_height - $plane_height}]
 if {$south_strip < 20} {
   utl::error FLW 141 [format "south strip of %.1f um under the halo zone" $south_strip]
@@ -94,7 +95,8 @@ foreach half {lo hi} pair {0 1} {
     -location [list [expr {$x + $plane_width + $plane_channel}] $halo_top] -orientation R0
 }
 
-# the tile channels stay plain: top logic is kept out, repair buffers may go in
+# The tile channels stay plain: top logic is kept out, and buffers on the nets
+# that cross the array may go in, since no row lies within reach of most of it.
 set array_top [expr {$core_y + $array_height}]
 set vertical_channel_x [expr {$array_x + $lane_width}]
 set channels [list [list $vertical_channel_x $core_y [expr {$vertical_channel_x + $lane_channel}] $array_top]]
