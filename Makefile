@@ -18,7 +18,7 @@ YOSYS_VERSION := $(word 2,$(shell yosys -V 2>/dev/null))
 TOOLS := openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(NUM_CORES)
 LIBRARY := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/stamp.sh
 
-.PHONY: all flow lane spe cts ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all flow lane spe cts ci-flow check-floorplan early clean-flow test FORCE
 all: flow
 flow: lane spe
 
@@ -83,6 +83,10 @@ cts: $(OUT)/lane/4_cts.odb
 
 ci-flow:
 	scripts/ci_flow.sh
+
+# the continuous-integration run: function sign-off, unit benches, array test, flow through placement
+test:
+	tests/ci.sh
 
 # the floorplan and scan targets on each placed level
 check-floorplan: lane spe
