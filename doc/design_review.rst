@@ -131,6 +131,9 @@ are those of the Specification, section Verification.
    * - N1
      - The outcome of a register request that a core reset interrupts was left open.
      - Minor
-     - The Interface states it. The request is performed again after the reset while the register side
-       still holds it.
-     - ``reset_core`` and ``reset_both``, in every phase of a register request.
+     - The Interface states it. A request that the core had not performed when its reset took effect is
+       performed after the reset. One that it had performed is either complete, with a write cleared by
+       the reset, or performed again, and the Interface bounds which by the times of ``reg_req`` and
+       ``reg_ack`` against the edge at which the core serves again.
+     - ``reset_core`` and ``reset_both``, in every clk cycle of a register request, each outcome checked
+       against those bounds.

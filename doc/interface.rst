@@ -299,7 +299,10 @@ the cycles before the reset took effect. An offered beat is withdrawn, which is 
 ``out_valid`` falls before a transfer. In the first cycle after the core reset ends, each
 ``halo_<n>_ready`` is high and a beat offered in that cycle transfers at its closing edge, and ``out_valid``
 is low. A register request performed from that cycle on finds the register map at its reset values and the
-element idle, and a COMMAND is accepted.
+element idle, and a COMMAND is accepted. The core domain serves no register request for 15 cycles after its
+internal reset ends. It serves again from the 18th rising edge of ``clk`` after ``rst_n`` rises, about 19
+cycles, so the first register access after a core reset takes about 19 cycles of ``clk`` plus the crossing
+of its acknowledge into ``reg_clk``.
 
 While the internal register reset is asserted, ``reg_ack`` and ``reg_rdata`` are low. In the first cycle after
 it ends, ``reg_ack`` is low and a ``reg_req`` that is high is taken as a new request. The register side
@@ -315,15 +318,32 @@ A register request that a reset meets has these outcomes:
    * - Reset
      - Outcome for the request
    * - Core reset alone
-     - The register side keeps the request. After its reset ends, the core domain performs a request that
-       the register side still holds, whether or not it performed it before. A request whose ``reg_req`` is
-       high when ``rst_n`` rises is therefore performed after the reset, and a write takes effect then. A
-       request raised after ``rst_n`` has been low for one ``reg_clk`` cycle is performed only after the
-       reset, and a read returns the value after it. A request outstanding when ``rst_n`` falls may also
-       have been performed just before the reset took effect, and its ``reg_ack`` can then rise from that
-       access, during or after the reset, with read data from before the reset. A write performed only
-       before the reset is cleared by it. Whether a request whose ``reg_req`` falls as the core reset ends
-       is performed again is free.
+     - The register side keeps the request, and the core domain performs the request that the register side
+       holds when it serves again, at the 18th rising edge of ``clk`` after ``rst_n`` rises. The register
+       side holds a request until the ``reg_clk`` edge after ``reg_req`` falls, and the core sees it two
+       ``clk`` edges late. A request that the reset interrupts, one that the core had not performed when its
+       reset took effect, is therefore performed after the reset. The following requests are performed after
+       the reset, so a write takes effect after it and a read returns the value after it:
+
+       * a request raised after ``rst_n`` has been low for one ``reg_clk`` cycle,
+       * a request whose ``reg_ack`` has not risen when the core serves again,
+       * a request whose ``reg_req`` is still high at the 16th rising edge of ``clk`` after ``rst_n`` rises.
+
+       The core's reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls, and a
+       request outstanding when ``rst_n`` falls may have been performed at an edge before. Its outcome is one
+       of two:
+
+       #. It was performed before the reset, and the reset clears a write. ``reg_ack`` can then rise from
+          that access during the reset or up to about three ``reg_clk`` cycles after ``rst_n`` rises, before
+          the core serves again, and a read returns the value from before the reset. The core does not
+          perform the request again if ``reg_req`` fell at least one ``reg_clk`` cycle before the 16th edge.
+       #. It is performed after the reset, as above. This includes a request whose ``reg_ack`` rose from the
+          access before the reset while its ``reg_req`` stays high until the 16th edge.
+
+       Whether a request whose ``reg_req`` falls in the last ``reg_clk`` cycle before the 16th edge is
+       performed again is free. A host therefore reads a register back after a core reset to know whether
+       a write met by the reset took effect. A read acknowledged before the core serves again returns the
+       value from before the reset, and one acknowledged after it the value after the reset.
    * - Register reset alone
      - The request is dropped and ``reg_ack`` falls. The request may or may not have been performed, and the
        host repeats it after the reset. A ``reg_req`` still high when the reset ends is taken as a new

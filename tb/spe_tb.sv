@@ -15,6 +15,12 @@ module spe_tb;
   // beats that a link takes while nothing reads it
   localparam int HALO_BEATS = 131;
 
+  // after rst_n rises, the core serves register requests again at this clk edge, and performs
+  // the one that the register side held two edges before it
+  localparam int CORE_SERVE_EDGE = 18;
+  localparam int CORE_HELD_EDGE = 16;
+  localparam real REGISTER_PERIOD_NS = 5.0;
+
   // clocks and resets
   real clock_period_ns;
   real register_phase_ns;
@@ -88,9 +94,24 @@ module spe_tb;
   int core_quiet_cycles = 0;
   realtime register_reset_end_time;
   longint cycle = 0;
+  int core_edges_since_rise = 0;
+  realtime core_held_time;
+  realtime core_serve_time;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst_n) begin
+      core_edges_since_rise = 0;
+    end
+    else if (core_edges_since_rise < 1000) begin
+      core_edges_since_rise++;
+      if (core_edges_since_rise == CORE_HELD_EDGE) begin
+        core_held_time = $realtime;
+      end
+      if (core_edges_since_rise == CORE_SERVE_EDGE) begin
+        core_serve_time = $realtime;
+      end
+    end
     core_sync_1 <= rst_n;
     core_sync_2 <= core_sync_1;
     core_low_samples <= rst_n ? 0 : core_low_samples + 1;
@@ -1080,12 +1101,16 @@ module spe_tb;
   endtask
 
   // a core reset (with_register: both resets) asserted at every clk cycle across register requests.
-  // Outcomes that the interface leaves free lie within about two reg_clk cycles of the reset's edges.
+  // A request outstanding when rst_n falls was performed either before the reset, which clears a
+  // write, or after it. Reads are told apart by the time of reg_ack, writes by that of reg_req's fall,
+  // with one clk cycle of margin on each side of the edge at which the core looks for a held request.
   task automatic sweep_core_reset(input bit with_register, input int last_delay);
     logic [7:0] addresses [4];
     logic [31:0] values_earlier [4];
     logic [31:0] values_new [4];
     int fixed;
+    int performed_before;
+    int performed_after;
     addresses[0] = ADDRESS_SWEEPS;
     addresses[1] = ADDRESS_COEF_LEN;
     addresses[2] = coefficient_address(7, 1);
@@ -1093,10 +1118,13 @@ module spe_tb;
     values_earlier = '{32'h0000_5a5a, 32'd5, 32'h3f80_0000, 32'hc0a0_0000};
     values_new = '{32'h0000_1234, 32'd11, 32'h4120_0000, 32'h7f7f_ffff};
     fixed = 0;
+    performed_before = 0;
+    performed_after = 0;
     for (int kind = 0; kind < 2; kind++) begin
       for (int delay = 0; delay <= last_delay; delay++) begin
         int pick;
         bit write;
+        bit raised_late;
         bit strict_new;
         bit strict_old;
         logic [31:0] data;
@@ -1114,13 +1142,18 @@ module spe_tb;
             core_reset_pulse(with_register, 0);
           end
         join
+        while (core_edges_since_rise < CORE_SERVE_EDGE) begin
+          @(posedge clk);
+        end
+        raised_late = u_host.attempts > 1 || u_host.pin_raise_time >= core_reset_fall_time + REGISTER_PERIOD_NS;
         if (write) begin
-          strict_new = u_host.attempts > 1 || u_host.pin_lower_time > core_reset_rise_time + 10.0;
-          strict_old = u_host.attempts == 1 && u_host.pin_lower_time < core_reset_rise_time - 10.0;
+          strict_new = raised_late || u_host.pin_lower_time > core_held_time + clock_period_ns;
+          strict_old = !raised_late &&
+                       u_host.pin_lower_time < core_held_time - REGISTER_PERIOD_NS - clock_period_ns;
         end
         else begin
-          strict_new = u_host.attempts > 1 || u_host.pin_raise_time >= core_reset_fall_time + 5.0;
-          strict_old = u_host.attempts == 1 && u_host.acknowledge_time < core_reset_fall_time;
+          strict_new = raised_late || u_host.acknowledge_time > core_serve_time;
+          strict_old = !strict_new;
         end
         fixed += (strict_new || strict_old) ? 1 : 0;
         register_read(addresses[pick], after);
@@ -1137,9 +1170,18 @@ module spe_tb;
             fail($sformatf("register 0x%02h reads %h after core reset", addresses[pick], after));
           end
         end
+        if (!strict_new && !strict_old) begin
+          if (after === values_new[pick]) begin
+            performed_after++;
+          end
+          else begin
+            performed_before++;
+          end
+        end
       end
     end
-    $display("reset sweep: %0d requests, %0d with one allowed outcome", 2 * (last_delay + 1), fixed);
+    $display("reset sweep: %0d requests, %0d with one allowed outcome; of the others %0d performed before the reset, %0d after",
+             2 * (last_delay + 1), fixed, performed_before, performed_after);
   endtask
 
   // a register reset asserted at every reg_clk cycle across register requests; the core keeps its values
