@@ -447,7 +447,34 @@ def special_column(generator):
                 column.append(nan(generator))
             else:
                 column.append(normal(generator, 100, 150))
+        if choice >= 0.58 and generator.random() < 0.45:
+            column.extend(power_run(generator))
+        elif choice >= 0.58 and generator.random() < 0.15:
+            column.extend(cancelling_run(generator, len(column)))
     return column[:spe_model.POINTS]
+
+
+def power_run(generator):
+    # a power of two, or up to three ulps above it, between two zeros, so that the two points
+    # next to it have it alone as their z sum, with a zero centre
+    run = []
+    for _ in range(generator.randint(2, 8)):
+        run.append(normal(generator, 100, 150) & ~0x7FFFFF | generator.randrange(4))
+        run.append(zero_like(generator))
+        run.append(zero_like(generator))
+    return run
+
+
+def cancelling_run(generator, start):
+    # v, 0, -v, 0, so that each zero centre has z neighbours that cancel exactly. In two of
+    # three runs the zeros fall on even lanes, lane 0 among them
+    run = []
+    if (start + (generator.random() < 2 / 3)) % 2 == 1:
+        run.append(zero_like(generator))
+    for _ in range(generator.randint(2, 4)):
+        value = normal(generator, 100, 150)
+        run.extend([value, zero_like(generator), value ^ fp32.SIGN, zero_like(generator)])
+    return run
 
 
 def zero_like(generator):
@@ -570,6 +597,78 @@ def special_halo_value(generator):
     return nan(generator)
 
 
+def shows(product_centre, c1, sum_all, others):
+    # the result of each other last sum differs from that of sum_all
+    result = fp32.add(product_centre, fp32.mul(c1, sum_all))
+    return all(fp32.add(product_centre, fp32.mul(c1, other)) != result for other in others)
+
+
+def alignment_halos(generator, visit, product_centre, sum_z, c1):
+    # the x and y sum lies 20 to 29 binades below a z sum near a power of two and has the other
+    # sign. Its lowest set bit lands on the sticky, round or guard place of the aligned operand,
+    # and each such step comes once with the bit above it clear and once with it set
+    step = visit % 30
+    distance = 20 + step // 3
+    lowest = min(distance + step % 3 - 3, 23)
+    fraction = 0
+    if lowest < 23:
+        fraction = generator.getrandbits(23) >> (lowest + 2) << (lowest + 2)
+        fraction |= (visit // 30 % 2) << (lowest + 1)
+        fraction |= 1 << lowest
+        fraction &= 0x7FFFFF
+    smaller = (~sum_z & fp32.SIGN) | ((((sum_z >> 23) & 0xFF) - distance) << 23) | fraction
+    sum_all = fp32.add(smaller, sum_z)
+    if not shows(product_centre, c1, sum_all, [sum_all - 1, sum_all + 1]):
+        return None
+    return halos_for_sum(generator, smaller)
+
+
+def carry_halos(generator, parity, product_centre, sum_z, c1):
+    # an x and y sum of the z sum's sign that brings the last sum within half an ulp below a
+    # power of two, so that it rounds up into the next binade. A set bit of the z sum lies on the
+    # half-ulp place of the other operand, whose exponent has the given parity
+    if not is_normal(sum_z):
+        return None
+    sign, exponent, fraction = fp32.fields(sum_z)
+    significand = fraction | 0x800000
+    places = [place for place in range(24)
+              if significand >> place & 1 and (exponent + place + 1) % 2 == parity and exponent + place + 2 <= 254]
+    if not places:
+        return None
+    place = generator.choice(places)
+    count = (significand >> (place + 1)) + 1
+    larger = sign | ((exponent + place + 1) << 23) | ((1 << 24) - count - (1 << 23))
+    sum_all = fp32.add(larger, sum_z)
+    if sum_all != sign | ((exponent + place + 2) << 23):
+        return None
+    if not shows(product_centre, c1, sum_all, [sum_all - (1 << 23)]):
+        return None
+    return halos_for_sum(generator, larger)
+
+
+def probe_halos(generator, visits, lane, product_centre, below, above, sum_z, c1):
+    # z neighbours that cancel exactly around a zero centre, with a zero x and y sum, so that
+    # the result is zero only if the z sum is
+    if is_zero(product_centre) and is_normal(below) and above == below ^ fp32.SIGN:
+        return [zero_like(generator) for _ in spe_model.LINKS]
+
+    # a z sum near a power of two around a zero centre, stepped through the alignment grid
+    # in each lane
+    if is_zero(product_centre) and is_normal(sum_z) and (sum_z & 0x7FFFFF) < 4 and (sum_z >> 23) & 0xFF > 29:
+        values = alignment_halos(generator, visits["alignment"][lane], product_centre, sum_z, c1)
+        if values is not None:
+            visits["alignment"][lane] += 1
+            return values
+
+    # rounding up into the next binade in the last sum, alternately from an odd and an even exponent
+    if generator.random() < 0.2:
+        values = carry_halos(generator, visits["carry"][lane] % 2, product_centre, sum_z, c1)
+        if values is not None:
+            visits["carry"][lane] += 1
+            return values
+    return None
+
+
 def special_case(name, seed):
     # halos are chosen against the plane of each sweep, so that chosen rounding
     # events happen at many points of every sweep
@@ -592,6 +691,7 @@ def special_case(name, seed):
         element.push_halo("xm", beat)
     element.write_register(spe_model.COMMAND, spe_model.LOAD)
 
+    visits = {"alignment": [0] * spe_model.POINTS_PER_WORD, "carry": [0] * spe_model.POINTS_PER_WORD}
     for _ in range(case.sweeps):
         column = element.planes[(element.sweep_number - 1) % 2]
         below = [case.bound_lo] + column[:-1]
@@ -607,11 +707,12 @@ def special_case(name, seed):
             events = [event for event in events if generator.random() < CONDITIONAL_EVENTS[event]]
             if generator.random() < 0.03:
                 events.insert(0, generator.choice(UNCONDITIONAL_EVENTS))
-            values = None
+            lane = z % spe_model.POINTS_PER_WORD
+            values = probe_halos(generator, visits, lane, product_centre, below[z], above[z], sum_z, c1)
             for event in events:
-                values = target_halos(generator, event, product_centre, sum_z, c1)
                 if values is not None:
                     break
+                values = target_halos(generator, event, product_centre, sum_z, c1)
             if values is None:
                 values = [special_halo_value(generator) for _ in spe_model.LINKS]
             for link, value in zip(spe_model.LINKS, values):
