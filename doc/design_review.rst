@@ -26,7 +26,9 @@ are those of the Specification, section Verification.
      - Serious
      - The fabric depth is derived from the final queue depths and stated in the Integration Notes, now
        125 beats per link and direction (S2).
-     - Array ring test, not built yet.
+     - Array ring test. At 125 beats two elements complete two problems on three seeds with random gaps
+       and unequal starts. Its threshold runs complete at 123 beats and deadlock at 122, so 125 has a
+       margin of two beats and one beat less does not stop the elements, as the plan expected it to.
    * - R2
      - LOAD took the next 256 xm beats and echoed them. The xm link also carries the xm neighbour's echo,
        so an element loaded after that neighbour stores the neighbour's column in plane 0 and uses its own
@@ -113,7 +115,7 @@ are those of the Specification, section Verification.
        and the two elements deadlock.
      - Serious
      - The fabric holds 125 beats per link and direction, counting no result queue entry.
-     - Array ring test, not built yet.
+     - Array ring test, which deadlocks at 121 and 122 beats and completes at 123, on three seeds.
    * - S3
      - The plan did not say when the sweep number restarts. Restarted at every RUN, RUN 1 followed by RUN 2
        reads plane 0 twice and repeats coefficient index 0. Kept across LOAD, a LOAD after an odd total of
@@ -127,7 +129,7 @@ are those of the Specification, section Verification.
      - Serious
      - The fabric sends 256 boundary beats per sweep and for SEND on every link without a neighbour, as
        stated in the Integration Notes.
-     - Array test, not built yet.
+     - Array ring test, in which the fabric sends the boundary beats on both elements' y links.
    * - N1
      - The outcome of a register request that a core reset interrupts was left open.
      - Minor

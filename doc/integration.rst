@@ -50,7 +50,11 @@ the Specification, section Clocking. The port budgets count from the mean clock 
 Port timing).
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized inside, and their minimum lengths
-are given in the Specification, section Resets. A core reset alone loses the beats that the element holds and
+are given in the Specification, section Resets. From power-up until the element's core reset has taken
+effect, two rising edges of ``clk`` after ``rst_n`` falls, ``halo_<n>_ready`` and ``out_valid`` come from
+the power-up state of their flops and can be high. The router must ignore the element's ports until then.
+In the same way the host ignores ``reg_ack`` until two rising edges of ``reg_clk`` after ``reg_rst_n``
+falls. A core reset alone loses the beats that the element holds and
 abandons its command, so a problem in progress cannot continue on that element. A register reset alone leaves
 the computation running. In ``shift`` both clocks run at 10 ns with ``scan_en`` high, and the nine chains
 are reached through ``scan_in`` and ``scan_out``.

@@ -347,7 +347,7 @@ With halos on time and no backpressure, a sweep reads its 256 words at 256 conse
 last one 21 edges after its read, and the next sweep's first read follows that write. The sweep period is
 therefore 256 + 21 = 277 cycles, against a goal of at most 280. The workload run measures it as
 ``FIGURE sweep_cycles``, the mean number of cycles from the first output beat of one sweep to that of the
-next (to be confirmed by that run).
+next, and gives 277.
 
 Halo buffer depth
 -----------------
@@ -384,7 +384,12 @@ other.
 No result queue entry is counted, because the room flag stops the pipeline while entries are still free. A
 stopped queue holds three or four beats, depending on whether the pushes just before the flag fell were
 back to back. A figure of 121 beats, which counts four, lets two elements stop when the queue holds three.
-Counting none makes the figure independent of how the queue stops, with a margin of up to three beats.
+Counting none makes the figure independent of how the queue stops.
+
+The array test (Verification) measures the margin. Two elements complete with 123 beats and deadlock with
+122, each with 253 of its 256 SEND beats delivered and so three waiting in its result queue. The pipeline advances only
+while the queue holds at most two beats, so the fabric must take all but two of the beats that the receiver
+cannot hold, 256 - 131 - 2 = 123. The 125 beats of the figure leave a margin of two beats.
 
 Lane boundary budgets
 ---------------------
@@ -564,7 +569,8 @@ every output beat with the model's bit for bit.
    * - alternate
      - Backpressure that alternates every cycle while every link sends every cycle.
    * - special
-     - Floating-point special values.
+     - Floating-point special values, and rounding, alignment and cancellation events chosen at many
+       points of every sweep and lane.
    * - registers
      - The register port and the register map.
    * - phases
@@ -574,5 +580,36 @@ every output beat with the model's bit for bit.
      - Each reset alone and both together at the minimum length, in mid-traffic and in every phase of a
        register request, with an access in the first cycle after the reset.
 
-An array test outside sign-off connects two elements in a ring through fabric queues of the derived depth
-and runs LOAD, SEND and three sweeps. It is not built yet.
+An array test outside sign-off (``tests/array/run.sh``) connects two elements in a ring through fabric
+queues on their x links, with the fabric's boundary beats on their y links. Every link has random gaps, and
+the two hosts start each command at different times. Each element runs two problems, each of LOAD, SEND,
+RUN of three sweeps and DISCARD, and every output beat is compared with the model's. The runs so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40
+
+   * - Fabric depth (beats)
+     - Seeds
+     - Outcome
+   * - 125, 124, 123
+     - 1, 2, 3
+     - Both problems complete, bit for bit.
+   * - 122, 121
+     - 1, 2, 3
+     - SEND ends with 253 or 252 of its 256 beats delivered, and the first sweep never advances.
+   * - 120
+     - 1, 2, 3
+     - Deadlock in SEND, with 251 beats delivered.
+   * - 100
+     - 1
+     - Deadlock in SEND.
+   * - 125, one expected bit flipped
+     - 1
+     - Fails on that beat.
+
+The mutant runs of sign-off catch 30 of 30 mutants over all modules and 19 of 20 in control logic in
+``spe``, and 30 of 30 and 3 of 3 in ``lane``. The survivor in ``spe`` takes the core reset away from one bit
+of the sequencer's valid pipeline (``register_valid_q``). The valid pipeline is clocked in every reset cycle,
+so that bit takes the cleared value of the bit before it at the second edge of any core reset. A reset of the
+minimum length holds the core in reset for four edges, and no port can show the change.
