@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-threads=${NUM_CORES:-4}
+threads=${SIGNOFF_JOBS:-8}
 log=build/ci
 mkdir -p $log
 passed=0
