@@ -103,3 +103,5 @@ early: lane spe
 
 clean-flow:
 	rm -rf $(OUT)/lane $(OUT)/spe
+
+include flow/backend.mk

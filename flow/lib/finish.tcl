@@ -1,0 +1,31 @@
+source flow/lib/setup.tcl
+
+read_database $out/5_2_route.odb
+global_connect
+check_placement -verbose
+
+# the database and the DEF before extraction, which drops the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
+
+# netlist without taps, fill and decaps
+file mkdir $out/final
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* $name]} {
+      lappend physical $name
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/final/$design.v
+write_abstract_lef -bloat_occupied_layers $out/final/$design.lef
+
+# The kit has one set of extraction rules, so both corners' files hold the
+# same parasitics; each corner's view and timing read its own file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $out/final/${design}_$corner.spef
+}
