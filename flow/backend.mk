@@ -34,7 +34,9 @@ $(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.gds.stamp
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(OUT)/$(1)/6_final.gds.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(OUT)/$(1)/6_final.gds.log | head; exit 1; }
 
-$(OUT)/$(1)/6_final.png: $(OUT)/$(1)/6_final.gds flow/lib/picture.py
+$(OUT)/$(1)/6_final.png.stamp: FORCE $(OUT)/$(1)/6_final.gds
+	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/6_final.gds flow/lib/picture.py
+$(OUT)/$(1)/6_final.png: $(OUT)/$(1)/6_final.png.stamp
 	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/$(1)/6_final.gds -rd png=$$@ > $(OUT)/$(1)/6_final.png.log 2>&1
 endef
 
