@@ -758,6 +758,7 @@ module spe_tb;
     do begin
       @(negedge clk);
     end while (!rst_n || core_reset_now || !reg_rst_n || register_reset_now);
+    $asserton;
     all_links_gaps(0, 0);
     u_monitor.set_backpressure(100, 0, 0);
   endtask
@@ -1370,6 +1371,11 @@ module spe_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clock_period_ns));
     void'($urandom(seed));
+
+    // the design's assertions judge nothing before the first reset has acted, since the flops
+    // start from any state (random or all ones in gate simulation)
+    $assertoff;
+
     register_phase_ns = real'($urandom_range(4999)) / 1000.0;
     $display("test %s seed %0d clk %0.3f ns reg_clk 5.000 ns phase %0.3f ns", test, seed, clock_period_ns,
              register_phase_ns);
