@@ -1,6 +1,3 @@
-# openroad -exit scripts/check_floorplan.tcl, with BLOCK and OUT set: the flow's
-# settings and the placed database of one level against the floorplan and scan
-# targets of the specification
 source flow/lib/setup.tcl
 
 set failures 0

@@ -1,5 +1,3 @@
-# openroad -exit scripts/check_flow.tcl, with BLOCK, OUT and DATABASE set: the
-# database against its functional constraints, its macros and its supplies
 source flow/lib/setup.tcl
 
 set failures 0

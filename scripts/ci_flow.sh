@@ -1,6 +1,4 @@
 #!/bin/bash
-# The lane through placement with its flow and floorplan checks and its early
-# sign-off on the placed database, then the top's early sign-off on its netlist.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 threads=4

@@ -1,5 +1,3 @@
-# the lane tile as the flow builds it: views, modes, port budgets and scan
-
 [files]
 synth = "build/flow/lane/1_synth.v"
 odb = "build/flow/lane/6_final.odb"

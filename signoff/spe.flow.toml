@@ -1,5 +1,3 @@
-# the top as the flow builds it: views, modes, the hardened lane, crossings and scan
-
 [files]
 synth = "build/flow/spe/1_synth.v"
 odb = "build/flow/spe/6_final.odb"

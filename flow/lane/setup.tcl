@@ -18,6 +18,7 @@ set scan_enable scan_en
 
 # placement
 set place_density 0.68
+set place_modes {-timing_driven -routability_driven}
 
 # four chains on the core clock, each between its own ports
 set scan_domains [dict create clk [list \

@@ -3,9 +3,14 @@ source flow/lib/setup.tcl
 read_database $out/3_2_resized.odb
 read_constraints func
 
-# Port buffers of the west pins land beside the halo banks, which stand flush
-# with the core edge, so the nearest row can lie some 40 um away.
-detailed_placement -max_displacement {1500 200}
+# A port buffer of the west pins can land over a halo bank, which stands flush
+# with the core edge, with no row within the default search of about 27 um.
+# The cells that the first pass leaves are then placed with a search of 60 um
+# across and 30 um up, which is slow over the whole design.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 131 "detailed placement again with a wider search: $message"
+  detailed_placement -max_displacement {60 30}
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ foreach {domain chains} $scan_domains {
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # the placement that counts, with the chains and buffers in
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement {*}$place_modes -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 # supplies of the cells added here

@@ -74,7 +74,8 @@ foreach tile $tile_order {
 # halo zone: each link's two banks face each other across the channel, bank 0
 # in the west column mirrored, links xm to yp from north to south
 set links {xm xp ym yp}
-set halo_top [expr {$core_y + $core_height - $plane_height}]
+# a track to spare under the north edge, since the macros snap up to their tracks
+set halo_top [expr {$core_y + $core_height - $plane_height - 0.048}]
 foreach link $links index {0 1 2 3} {
   set y [expr {$halo_top - ($index + 1) * $bank_height}]
   place_macro -macro_name [instances_of fakeram7_64x256 u_halo_$link.u_bank0.*] \

@@ -11,7 +11,7 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set lane_channel 10.8
-set feeder_width 10.8
+set feeder_width 16.2
 set halo_channel 32.0
 set pin_margin 3.024
 
@@ -25,5 +25,9 @@ foreach tile $tile_order {
 }
 set scan_domains [dict create clk $core_chains reg_clk {{scan_in[8] scan_out[8]}}]
 
-# placement
-set place_density 0.60
+# Placement. At a target density of 0.6 and 0.7 the placer diverged (GPL-0324)
+# and later held its overflow at 1.0, with and without the routability-driven
+# mode (GPL-0305 with it). At 0.5 it converges, and without that mode the
+# global router's overflow was small.
+set place_density 0.50
+set place_modes {-timing_driven}
