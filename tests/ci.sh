@@ -33,8 +33,8 @@ step lane_units tests/unit/lane/run.sh
 step top_units tests/unit/top/run.sh
 
 # function sign-off at both levels
-step spe_function signoff run signoff/spe.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_spe
-step lane_function signoff run signoff/lane.toml -j $threads --only lock,design,bench,mutants --out build/ci/signoff_lane
+step spe_function signoff run signoff/spe.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_spe
+step lane_function signoff run signoff/lane.toml -j $threads --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane
 
 # own checks on the RTL
 step four_state scripts/check_four_state.sh
