@@ -15,7 +15,10 @@ SPE_RTL ?= $(call rtl_files,design.json)
 
 OPENROAD_VERSION := $(word 1,$(shell openroad -version 2>/dev/null | tail -1))
 YOSYS_VERSION := $(word 2,$(shell yosys -V 2>/dev/null))
-TOOLS := openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(NUM_CORES)
+# the top's stages run at a thread count of their own, held in the stamps
+SPE_THREADS ?= 8
+threads = $(if $(filter spe,$(1)),$(SPE_THREADS),$(NUM_CORES))
+TOOLS = openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(call threads,$(1))
 LIBRARY := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/stamp.sh
 
 .PHONY: all flow lane spe cts ci-flow check-floorplan early clean-flow test FORCE
@@ -31,7 +34,7 @@ flow: lane spe
 define synthesis
 $(OUT)/$(1)/1_synth.v.stamp: FORCE $(3)
 	@mkdir -p $$(@D)
-	@flow/lib/stamp.sh $$@ $(2) $(3) flow/lib/synth.tcl $(LIBRARY) flow/$(1)/setup.tcl $(TOOLS)
+	@flow/lib/stamp.sh $$@ $(2) $(3) flow/lib/synth.tcl $(LIBRARY) flow/$(1)/setup.tcl $(call TOOLS,$(1))
 $(OUT)/$(1)/1_synth.v: $(OUT)/$(1)/1_synth.v.stamp
 	@echo "synthesis $(1)"
 	BLOCK=$(1) OUT=$(OUT)/$(1) RTL_FILES="$(2)" yosys -c flow/lib/synth.tcl > $(OUT)/$(1)/1_synth.log 2>&1 \
@@ -43,31 +46,36 @@ endef
 define stage
 $(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4)
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) \
-	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(TOOLS)
+	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(call TOOLS,$(1))
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
 	@echo "$(2) $(1)"
-	BLOCK=$(1) OUT=$(OUT)/$(1) $(6) openroad -threads $(NUM_CORES) -no_init -exit $(3) > $(OUT)/$(1)/$(2).log 2>&1 \
+	BLOCK=$(1) OUT=$(OUT)/$(1) NUM_CORES=$(call threads,$(1)) $(6) \
+	  openroad -threads $(call threads,$(1)) -no_init -exit $(3) > $(OUT)/$(1)/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(OUT)/$(1)/$(2).log | head; exit 1; }
 endef
 
-# $(1) level, $(2) RTL files, $(3) views of hardened blocks
+# $(1) level, $(2) RTL files, $(3) views of hardened blocks for synthesis, $(4) for the layout
 define level
 $(call synthesis,$(1),$(2),$(3))
-$(call stage,$(1),2_floorplan.odb,flow/lib/floorplan.tcl,1_synth.v,flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(3))
-$(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/lib/scan.tcl $(3))
-$(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl $(3))
-$(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb,$(3))
-$(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb,$(3))
+$(call stage,$(1),2_floorplan.odb,flow/lib/floorplan.tcl,1_synth.v,flow/lib/scan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(4))
+$(call stage,$(1),3_1_global.odb,flow/lib/global_place.tcl,2_floorplan.odb,flow/lib/scan.tcl $(4))
+$(call stage,$(1),3_2_resized.odb,flow/lib/resize.tcl,3_1_global.odb,flow/$(1)/eco.tcl $(4))
+$(call stage,$(1),3_place.odb,flow/lib/detail_place.tcl,3_2_resized.odb,$(4))
+$(call stage,$(1),3_place.rpt,flow/lib/report.tcl,3_place.odb,$(4))
 
-$(call stage,$(1),4_cts.odb,flow/lib/cts.tcl,3_place.odb,flow/$(1)/clock.tcl $(3))
+$(call stage,$(1),4_cts.odb,flow/lib/cts.tcl,3_place.odb,flow/$(1)/clock.tcl $(4))
 
 $(OUT)/$(1)/3_place.png: $(OUT)/$(1)/3_place.rpt flow/lib/image.py
 	klayout -zz -r flow/lib/image.py -rd boxes=$(OUT)/$(1)/3_place.boxes -rd png=$$@
 endef
 
 $(eval $(call level,lane,$(LANE_RTL)))
-# the top reads the lane by its timing view, not its RTL
-$(eval $(call level,spe,$(filter-out rtl/lane/%,$(SPE_RTL)),$(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib))
+# The top reads the lane by its views, not its RTL. Synthesis needs only its
+# ports, so the placed lane's views serve there; the layout takes the hand-off
+# views of the routed lane.
+LANE_PLACED_VIEWS := $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib
+LANE_VIEWS := $(OUT)/lane/final/lane.lef $(OUT)/lane/final/lane_slow.lib $(OUT)/lane/final/lane_fast.lib
+$(eval $(call level,spe,$(filter-out rtl/lane/%,$(SPE_RTL)),$(LANE_PLACED_VIEWS),$(LANE_VIEWS)))
 
 # the lane's abstract and its timing views, one corner a session
 $(eval $(call stage,lane,lane.lef,flow/lib/abstract.tcl,3_place.odb))
@@ -76,7 +84,7 @@ $(eval $(call stage,lane,lane_fast.lib,flow/lib/timing_model.tcl,3_place.odb,con
 $(eval $(call stage,lane,lane_typical.lib,flow/lib/timing_model.tcl,3_place.odb,constraints/lane_views.sdc,CORNER=typical))
 
 lane: $(OUT)/lane/3_place.png $(OUT)/lane/lane.lef $(OUT)/lane/lane_slow.lib $(OUT)/lane/lane_fast.lib $(OUT)/lane/lane_typical.lib
-spe: $(OUT)/spe/3_place.png $(OUT)/lane/lane_typical.lib
+spe: $(OUT)/spe/3_place.png $(OUT)/lane/final/lane_typical.lib $(OUT)/lane/6_final.gds
 
 # the clock tree, judged apart from the placement flow for now
 cts: $(OUT)/lane/4_cts.odb

@@ -17,21 +17,22 @@ $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
 	  || { grep -E "ERROR|Error" $(OUT)/$(1)/$(2).log | head; exit 1; }
 endef
 
-# $(1) level
+# $(1) level, $(2) views of hardened blocks, $(3) further inputs of the GDS, $(4) its stream settings
 define backend
-$(call backend_stage,$(1),5_1_grt.odb,flow/lib/global_route.tcl,4_cts.odb)
-$(call backend_stage,$(1),5_2_route.odb,flow/lib/detail_route.tcl,5_1_grt.odb)
-$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb)
-$(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb)
-$(call backend_stage,$(1),final/$(1)_slow.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=slow)
-$(call backend_stage,$(1),final/$(1)_fast.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=fast)
+$(call backend_stage,$(1),5_1_grt.odb,flow/lib/global_route.tcl,4_cts.odb,$(2))
+$(call backend_stage,$(1),5_2_route.odb,flow/lib/detail_route.tcl,5_1_grt.odb,$(2))
+$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2))
+$(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2))
+
+# the abstract and the netlist come with the final database
+$(OUT)/$(1)/final/$(1).lef $(OUT)/$(1)/final/$(1).v: $(OUT)/$(1)/6_final.odb ;
 
 $(OUT)/$(1)/6_final.gds.stamp: FORCE $(OUT)/$(1)/6_final.odb
-	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.def flow/lib/stream.py flow/lib/platform.tcl
+	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.def flow/lib/stream.py flow/lib/platform.tcl $(3)
 $(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.gds.stamp
 	@echo "6_final.gds $(1)"
 	klayout -zz -r flow/lib/stream.py -rd design=$(1) -rd routed=$(OUT)/$(1)/6_final.def -rd gds=$$@ \
-	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(OUT)/$(1)/6_final.gds.log 2>&1 \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 $(4) > $(OUT)/$(1)/6_final.gds.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(OUT)/$(1)/6_final.gds.log | head; exit 1; }
 
 $(OUT)/$(1)/6_final.png.stamp: FORCE $(OUT)/$(1)/6_final.gds
@@ -40,12 +41,33 @@ $(OUT)/$(1)/6_final.png: $(OUT)/$(1)/6_final.png.stamp
 	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/$(1)/6_final.gds -rd png=$$@ > $(OUT)/$(1)/6_final.png.log 2>&1
 endef
 
+# the hand-off timing views, one corner a session
+define views
+$(call backend_stage,$(1),final/$(1)_slow.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=slow)
+$(call backend_stage,$(1),final/$(1)_fast.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=fast)
+$(call backend_stage,$(1),final/$(1)_typical.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=typical)
+endef
+
 $(eval $(call backend,lane))
+$(eval $(call views,lane))
+# the top's GDS takes the lane's own under each tile and leaves the kit's SRAMs empty
+SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SPE_STREAM := -rd macros="$(OUT)/lane/final/lane.lef $(SRAM_LEFS)" -rd blocks=$(OUT)/lane/6_final.gds \
+  -rd abstract="fakeram_256x128 fakeram7_64x256"
+$(eval $(call backend,spe,$(LANE_VIEWS),$(OUT)/lane/final/lane.lef $(OUT)/lane/6_final.gds,$(SPE_STREAM)))
 
 .PHONY: lane-route lane-final lane-signoff
 lane-route: $(OUT)/lane/5_2_route.odb
 lane-final: $(OUT)/lane/6_final.gds $(OUT)/lane/6_final.rpt $(OUT)/lane/6_final.png \
-  $(OUT)/lane/final/lane_slow.lib $(OUT)/lane/final/lane_fast.lib
+  $(OUT)/lane/final/lane_slow.lib $(OUT)/lane/final/lane_fast.lib $(OUT)/lane/final/lane_typical.lib
 
 lane-signoff: lane-final
 	signoff run signoff/lane.toml -j $(BACKEND_THREADS) --out build/signoff_lane
+
+.PHONY: spe-cts spe-route spe-final spe-signoff
+spe-cts: $(OUT)/spe/4_cts.odb
+spe-route: $(OUT)/spe/5_2_route.odb
+spe-final: $(OUT)/spe/6_final.gds $(OUT)/spe/6_final.rpt $(OUT)/spe/6_final.png
+
+spe-signoff: spe-final lane-signoff
+	signoff run signoff/spe.toml -j $(BACKEND_THREADS) --out build/signoff_spe

@@ -17,4 +17,5 @@ BLOCK=lane OUT=$out/lane NUM_CORES=$threads \
 tail -1 $out/lane/check_floorplan.log
 
 signoff run signoff/lane.toml -j $threads --early $out/lane/3_place.odb --out build/signoff_lane_early
-signoff run signoff/spe.toml -j $threads --early $out/spe/1_synth.v --out build/signoff_spe_early
+signoff run signoff/spe.toml -j $threads --early $out/spe/1_synth.v --out build/signoff_spe_early \
+  -D lane_views=$out/lane

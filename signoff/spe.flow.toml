@@ -11,11 +11,16 @@ sdc = ["constraints/spe_func.sdc"]
 name = "shift"
 sdc = ["constraints/spe_shift.sdc"]
 
+# The lane's hand-off views from its routed database. CI's early run, which
+# has only the lane's placement, points lane_views at the placed views.
+[vars]
+lane_views = "build/flow/lane/final"
+
 [[macro]]
 name = "lane"
-lef = "build/flow/lane/lane.lef"
+lef = "$lane_views/lane.lef"
 gds = "build/flow/lane/6_final.gds"
-lib = { slow = "build/flow/lane/lane_slow.lib", typical = "build/flow/lane/lane_typical.lib", fast = "build/flow/lane/lane_fast.lib" }
+lib = { slow = "$lane_views/lane_slow.lib", typical = "$lane_views/lane_typical.lib", fast = "$lane_views/lane_fast.lib" }
 
 # In shift mode the first stage of each reset synchronizer takes the chain, so
 # its reset crossing is only judged in the functional mode.

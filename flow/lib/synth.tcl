@@ -14,7 +14,7 @@ foreach name $macros {
   lappend blackboxes --blackboxed-module $name
 }
 foreach name $blocks {
-  read_liberty -overwrite -setattr liberty_cell -lib [block_library $name slow]
+  read_liberty -overwrite -setattr liberty_cell -lib [block_library $name slow placed]
   lappend blackboxes --blackboxed-module $name
 }
 
@@ -49,7 +49,7 @@ foreach name $macros {
   lappend area_arguments -liberty [macro_library $name slow]
 }
 foreach name $blocks {
-  lappend area_arguments -liberty [block_library $name slow]
+  lappend area_arguments -liberty [block_library $name slow placed]
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_arguments \
   {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]] \

@@ -5,7 +5,8 @@ source flow/lib/setup.tcl
 # arc of the view.
 set corner $::env(CORNER)
 read_database $out/6_final.odb $corner
-read_spef $out/final/${design}_$corner.spef
+# one set of extraction rules, so the typical view reads the slow corner's file
+read_spef $out/final/${design}_[expr {$corner eq "typical" ? "slow" : $corner}].spef
 read_sdc constraints/${design}_views.sdc
 set_propagated_clock [all_clocks]
 

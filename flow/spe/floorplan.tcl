@@ -42,7 +42,10 @@ set halo_width [expr {2 * $bank_width + $halo_channel}]
 set core_width [snap [expr {$halo_width + $feeder_width + $array_width}] $site_width]
 # a row to spare, since the tiles snap to the tracks above the core's edge
 set core_height [snap [expr {$array_height + $row_height}] $row_height]
-set south_strip [expr {$core_height - 4 * $bank_height - $plane_height}]
+# The halo channel's wires turn into the plane channels under the plane zone.
+# A gap narrower than the macros' two row cuts carries them, with no rows.
+set zone_gap 3.78
+set south_strip [expr {$core_height - 4 * $bank_height - $plane_height - $zone_gap}]
 if {$south_strip < 20} {
   utl::error FLW 141 [format "south strip of %.1f um under the halo zone" $south_strip]
 }
@@ -75,7 +78,8 @@ foreach tile $tile_order {
 # in the west column mirrored, links xm to yp from north to south
 set links {xm xp ym yp}
 # a track to spare under the north edge, since the macros snap up to their tracks
-set halo_top [expr {$core_y + $core_height - $plane_height - 0.048}]
+set plane_y [expr {$core_y + $core_height - $plane_height - 0.048}]
+set halo_top [expr {$plane_y - $zone_gap}]
 foreach link $links index {0 1 2 3} {
   set y [expr {$halo_top - ($index + 1) * $bank_height}]
   place_macro -macro_name [instances_of fakeram7_64x256 u_halo_$link.u_bank0.*] \
@@ -91,9 +95,9 @@ set pair_width [expr {2 * $plane_width + $plane_channel}]
 foreach half {lo hi} pair {0 1} {
   set x [expr {$core_x + $pair * ($halo_width - $pair_width)}]
   place_macro -macro_name [instances_of fakeram_256x128 u_plane0_$half.*] \
-    -location [list $x $halo_top] -orientation MY
+    -location [list $x $plane_y] -orientation MY
   place_macro -macro_name [instances_of fakeram_256x128 u_plane1_$half.*] \
-    -location [list [expr {$x + $plane_width + $plane_channel}] $halo_top] -orientation R0
+    -location [list [expr {$x + $plane_width + $plane_channel}] $plane_y] -orientation R0
 }
 
 # The tile channels stay plain: top logic is kept out, and buffers on the nets

@@ -3,6 +3,21 @@ set clock_period 1111
 set macros {fakeram_256x128 fakeram7_64x256}
 set blocks {lane}
 
+# The layout reads the lane's hand-off views, written from its routed database.
+# Synthesis takes the lane as a black box and reads only its ports, so it keeps
+# the views of the lane's placement, which the lane's flow writes first.
+proc block_library {name corner {stage routed}} {
+  set folder [file dirname $::env(OUT)]/$name
+  if {$stage eq "routed"} {
+    set folder $folder/final
+  }
+  return $folder/${name}_$corner.lib
+}
+
+proc block_lef {name} {
+  return [file dirname $::env(OUT)]/$name/final/$name.lef
+}
+
 # modes, the first is the one the flow repairs
 set sdc_files [dict create func constraints/spe_func.sdc shift constraints/spe_shift.sdc]
 
