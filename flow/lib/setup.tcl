@@ -53,12 +53,15 @@ proc read_database {file {corners {slow fast}}} {
 # The mode's constraints with the kit's wire model, clock wires on M5. The flow
 # leaves the scan enable free, so that repair buffers its net and sees the shift
 # paths into the scan inputs beside the functional ones; reports and sign-off
-# hold it as each mode says.
+# hold it as each mode says. The enable itself switches only in shift mode,
+# whose 10 ns period sign-off judges, so its own setup is left out here, where it
+# would take the core period.
 proc read_constraints {mode {scan_enable_free 1}} {
   global platform sdc_files scan_enable
   read_sdc [dict get $sdc_files $mode]
   if {$scan_enable_free} {
     unset_case_analysis [get_ports $scan_enable]
+    set_false_path -setup -from [get_ports $scan_enable]
   }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
