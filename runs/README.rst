@@ -85,3 +85,33 @@ SRAMs and tiles.
      - 377
      - 0 (placement)
      - 6,391.0
+   * - ``placement_3``
+     - spe
+     - detailed placement
+     - +158.3
+     - 0
+     - +2.9
+     - 4
+     - 0 (placement)
+     - 6,369.4
+   * - ``placement_4``
+     - lane
+     - detailed placement
+     - +80.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (placement)
+     - 2,656.3
+   * - ``placement_4``
+     - spe
+     - detailed placement
+     - +13.3
+     - 0
+     - -8.0
+     - 54
+     - 0 (placement)
+     - 6,461.3
+
+Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
+gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).
