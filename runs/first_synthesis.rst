@@ -48,5 +48,5 @@ the top stays within 1.5 times the specification's 32,000, so the column depth s
 
 With the scan flops in, the lane's cell area is 2,672 um2, which at 58% gives a tile of 71.8 x 68.3 um
 (aspect 1.05). Eight of them in two columns and four rows with 10.8 um channels make an array of 154.4 x
-305.6 um, and the top's die, sized around that array, the halo zone and the feeder strip, is 273 x 308 um
-(``runs/spe_placement_3.rst``), inside the planned 314 x 316 um.
+305.6 um, and the top's die, sized around that array, the halo zone and the feeder strip, is 273.3 x 308.1 um
+(``runs/placement_3.rst``), inside the planned 314 x 316 um.
