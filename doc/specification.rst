@@ -38,8 +38,10 @@ Levels and names
      - 16,000
      - M1 to M7
 
-Lane i computes point i of each word. The top's cell count is checked at the first synthesis against its
-register inventory of about 10,000 flops (to be confirmed). SLVT cells are at most
+Lane i computes point i of each word. The first synthesis gave 20,418 cells for the lane and 37,608 for the
+top. The top's 10,431 flops matched its register inventory of about 10,000, but each ASAP7 flop has only an
+inverted output, so about 7,200 inverters come with them, and the halo buffers' selects had not been counted
+in the plan (see the run record of the first synthesis). SLVT cells are at most
 28% of the placed cells, and LVT cells are unrestricted.
 
 
@@ -337,7 +339,8 @@ Column depth
 ------------
 
 The column depth moves the area most, because it sets the plane SRAMs. It is planned at 2,048 points and
-accepted from 1,024 to 4,096. The first synthesis confirms or revises it (to be confirmed). Every figure in
+accepted from 1,024 to 4,096. The first synthesis gave 200,932 cells over both levels, against the planned
+224,000, with the top within 1.5 times its locked size, so the depth stays at 2,048. Every figure in
 this specification is for 2,048 points, 256 words.
 
 Sweep period
@@ -464,8 +467,9 @@ Floorplan
 =========
 
 Data flows from the router on the west edge through the halo buffers and the planes into the feeder and the
-tiles on the east, and results return to the planes and the west edge. The first floorplan is about 314 x 316
-um, and the first synthesis resizes it (to be confirmed). The outline is a rectangle of aspect 1.0 to 1.3.
+tiles on the east, and results return to the planes and the west edge. The plan's first floorplan was about
+314 x 316 um. Sized from the first synthesis, the die is 273.3 x 308.1 um (aspect 1.13) and the tile 71.8 x
+68.3 um. The outline is a rectangle of aspect 1.0 to 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +549,8 @@ register map, coefficient table) are gated too.
 
 There are nine chains at the top ports. Chain k (0 to 7) runs through the top's own ``clk`` flops and then
 the four chains of tile k in series. Chain 8 holds the ``reg_clk`` domain. No chain ends on a synchronizer's
-first stage. The chain lengths follow from the stitch (to be confirmed).
+first stage. At placement the stitch gave the lane four chains of 501 to 502 flops and the top eight chains
+of 1,294 of its own flops ahead of each tile's 2,007, and 79 flops in chain 8.
 
 
 Verification
