@@ -1,14 +1,16 @@
 Runs
 ====
 
-Every run was made with ``make`` at four threads (``NUM_CORES=4``). Timing is setup at the slow corner
-(SS, 0.63 V, 100 C) and hold at the fast corner, with ideal clocks, scan flops and clock gates in, 5% OCV,
-33 ps of setup and 8 ps of hold uncertainty, in the functional mode, on wires estimated from the
-placement. The top is timed through the lane's timing view written from its placed, unrouted layout and
-through the SRAMs' typical views, so its figures are estimates. Overflow is the global router's on the
-placed database after ten congestion passes. No run has been routed in detail, so there is no DRC count
-yet, and the placement column counts ``check_placement`` violations instead. Cell area leaves out taps,
-SRAMs and tiles.
+Every run was made with ``make``, the lane's placement at four threads (``NUM_CORES=4``), its routing and
+all of the top's stages from ``spe_placement`` on at eight. Timing is setup at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner, in the functional mode, with scan flops and clock gates in, 5% OCV, 33
+ps of setup and 8 ps of hold uncertainty. Placed runs have ideal clocks and wires estimated from the
+placement, and routed runs a built tree and extracted parasitics. Up to ``placement_3`` the top is timed
+through the lane's view of its placed, unrouted layout, and from ``spe_placement`` on through the views of
+the routed lane. The SRAMs have typical views only, so every figure of the top is an estimate. Overflow is
+the global router's after ten congestion passes on a placed database, or after thirty on a routed one. The
+DRC column counts the detailed router's violations, or ``check_placement`` violations where marked. Cell
+area leaves out taps, fill, SRAMs and tiles.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +117,57 @@ SRAMs and tiles.
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).
+   * - ``placement_3``
+     - spe
+     - detailed placement
+     - +158.3
+     - 0
+     - +2.9
+     - 4
+     - 0 (placement)
+     -
+   * - ``lane_route``
+     - lane
+     - final database, GDS
+     - +54.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2,821.7
+   * - ``lane_reroute``
+     - lane
+     - final database, GDS, views
+     - +39.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,822.3
+   * - ``spe_placement``
+     - spe
+     - detailed placement, committed floorplan
+     - +13.4
+     - 0
+     - +3.0
+     - 393
+     -
+     - 6,443.2
+   * - ``spe_placement``
+     - spe
+     - detailed placement, zone gap
+     - +13.3
+     - 0
+     - -8.0
+     - 54
+     -
+     - 6,461.3
+   * - ``spe_placement``
+     - spe
+     - detailed placement, zone gap, rerouted lane
+     - +24.3
+     - 0
+     - -5.2
+     - 29
+     - 0 (placement)
+     - 6,461.2

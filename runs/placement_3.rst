@@ -49,4 +49,4 @@ sequencer's counters and into the tiles' pins (``flags_q[4]$_DFF_P_`` to
     FAIL macro u_plane0_hi.u_ram lies outside the core
 
 The plane SRAMs stood flush with the core's north edge and snapped 0.018 um up past it. The halo and plane
-zones now stand one M4 pitch (0.048 um) below that edge (``runs/placement_4.rst``).
+zones now stand one M4 pitch (0.048 um) below that edge.
