@@ -171,3 +171,12 @@ gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages 
      - 29
      - 0 (placement)
      - 6,461.2
+   * - ``lane_reroute``
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +10.4
+     -
+     - 0
+     - 2,822.3

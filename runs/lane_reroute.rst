@@ -45,5 +45,20 @@ routing ended clean after six optimization rounds (5,833, 627, 312, 11, 1, 1 and
      - 21,823, 2,821.7
      - 21,844, 2,822.3
 
-The top's clock script takes the lane's insertion as 184 ps at SS, midway in the new range. The views of
+The top's clock script takes the lane's insertion as 184 ps at SS, midway in the new range (sign-off's mean
+is 180.5 ps). The views of
 this database are the ones that the top is placed and timed against from here on.
+
+Sign-off
+--------
+
+``signoff run signoff/lane.toml -j 4 --out build/signoff_lane --record`` ran on this database, its GDS and
+the synthesized netlist, in 13 min, with the bench's fix for the all-ones start in::
+
+    SIGNOFF PASS lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Gate simulation passed in all 14 runs. The other figures: setup +39.8 ps at SS, +258.9 ps at TT and +289.0
+ps at FF, hold +10.4 ps at FF, a mean clock arrival of 180.5 ps at SS, 21.6 ps of clock skew, 14.3 ps of
+port skew, a worst clock slew at TT of 27.0 ps, 0.21% (1.45 mV) of static IR drop against 0.8%, 6.29 mW,
+no router or DRC violation (10,272 markers in rules that stock blocks break), and 73,900 um of wire. The
+run wrote its 13 figures to ``runs/signoff.csv``.

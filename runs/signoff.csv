@@ -1,14 +1,14 @@
 name,figure,value
 lane,bench_sweep_cycles,277
-lane,cell_area_um2,2821.7
+lane,cell_area_um2,2822.31
 lane,core_area_um2,4608.01
 lane,die_area_um2,4906.02
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.009639
+lane,hold_slack_ns,0.010411
 lane,period_ns,1.111
-lane,power_mw,6.28048
-lane,setup_slack_ns,0.054932
+lane,power_mw,6.28615
+lane,setup_slack_ns,0.039803
 lane,synth_cells,20418
 lane,timed_endpoints,8174
-lane,wire_length_um,73388.7
+lane,wire_length_um,73900
