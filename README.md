@@ -16,25 +16,26 @@ west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east (gr
 ## Targets and results
 
 Figures marked *estimate* rest on a layout that is not yet routed, or on the SRAMs' typical-only views.
-No level has passed sign-off yet (see Closed and open).
+The lane tile is signed off (SIGNOFF PASS, `runs/lane_signoff.rst`, commit 61557ec). The top is not signed off:
+it is placed, and its clock tree, routing and sign-off are open (see Closed and open).
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +54.9 ps (routed, sign-off); spe +13.3 ps with ideal clocks (*estimate*, placed) | `lane_signoff`; `placement_4` | 3597160; 2cda3d0 |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +9.6 ps (sign-off); spe not yet timed with a tree | `lane_signoff` | 3597160 |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (routed, sign-off); spe +13.3 ps with ideal clocks (*estimate*, placed) | `lane_signoff`; `placement_4` | 61557ec; 2cda3d0 |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps (sign-off); spe not yet timed with a tree | `lane_signoff` | 61557ec |
 | sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | bench run `test=workload` | 0260bb2 |
 | plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all ten runs | 0260bb2 |
 | random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass (seeds 1 and 2, and alternating backpressure) | bench runs `random`, `alternate` | 0260bb2 |
-| clock insertion, pin to every flop and SRAM | 595 ps | lane alone 169 to 191 ps at SS; flat over the top not yet measured | `lane_clock_tree` | c3043f6 |
-| clock skew over the flat design | 100 ps | lane alone 22 ps at SS; flat not yet measured | `lane_clock_tree` | c3043f6 |
-| clock slew | 60 ps | lane 51.6 ps worst at SS | `lane_signoff` | 3597160 |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.22%; top not yet run | `lane_signoff` | 3597160 |
+| clock insertion, pin to every flop and SRAM | 595 ps | lane alone 173 to 195 ps at SS; flat over the top not yet measured | `lane_signoff` | 61557ec |
+| clock skew over the flat design | 100 ps | lane alone 21.6 ps at SS; flat not yet measured | `lane_signoff` | 61557ec |
+| clock slew | 60 ps | lane 48.3 ps worst at SS, 27.0 ps at TT (sign-off) | `lane_signoff` | 61557ec |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21%; top not yet run | `lane_signoff` | 61557ec |
 | SLVT share | 28% of cells | lane 15.2%, spe 1.8%, both levels 12.5% (placed) | `scripts/check_slvt.py` on placement | 0ae5479 |
 | channels between tiles | 12 um | 10.8 um | `placement_4` | 2cda3d0 |
 | outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `placement_4` | 2cda3d0 |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (planned) | lane 20,418 synthesized, 21,823 routed; top 37,608 synthesized | `first_synthesis`, `lane_signoff` | a1effe4 |
-| DRC and LVS | clean | lane clean; top not yet routed | `lane_signoff` | 3597160 |
+| cells | lane 26,000, top 16,000 (planned) | lane 20,418 synthesized, 21,844 routed; top 37,608 synthesized | `first_synthesis`, `lane_signoff` | a1effe4, 61557ec |
+| DRC and LVS | clean | lane clean; top not yet routed | `lane_signoff` | 61557ec |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | 101ce2b |
 | mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run --only mutants` | 59731a9 |
 | line and branch coverage | 90% | spe 100% and 100% | `signoff run --only coverage` | 2defb84 |
@@ -47,11 +48,9 @@ reason to change it); the testbench with ten runs, passing `signoff run --only l
 at both levels; the two-element array test; the constraints by mode for both levels, passing
 `signoff run --early` at both levels; synthesis, floorplans, scan stitching and placement of both levels; the
 lane's clock tree, routing, GDS and hand-off views (LEF, Liberty at SS and FF, netlist, SPEF); and the lane's
-whole sign-off run, in which every check passed but gate simulation, whose fault was in the bench and has
-passed since on its own (`signoff run signoff/lane.toml --only gatesim`, commit 0260bb2).
+whole sign-off run, `signoff run signoff/lane.toml`, which gives SIGNOFF PASS (`runs/lane_signoff.rst`).
 
 Open, and listed in `signoff/pending` where the project's own checks stand:
-- The lane's whole sign-off run has to be repeated on the current bench to give SIGNOFF PASS.
 - The top's clock tree, routing, GDS, views and sign-off run.
 - Flat timing of the stall and operand paths across the hierarchy at SS and FF, in both modes.
 - Clock insertion and skew measured flat over the top and the eight tiles.
