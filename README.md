@@ -9,7 +9,7 @@ times in the top (`spe`), which also holds twelve SRAMs.
 
 ![spe placed](runs/spe_placement.png)
 
-The placed top, 273.3 x 308.1 um (run `placement_4` in `runs/README.rst`): halo banks and planes in the
+The placed top, 273.3 x 308.1 um (run `spe_placement` in `runs/README.rst`, its third row): halo banks and planes in the
 west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east (grey). The routed tile alone is
 `runs/lane_final.png`.
 
@@ -21,7 +21,7 @@ it is placed, and its clock tree, routing and sign-off are open (see Closed and 
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (routed, sign-off); spe +13.3 ps with ideal clocks (*estimate*, placed) | `lane_signoff`; `placement_4` | 61557ec; 2cda3d0 |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (routed, sign-off); spe +24.3 ps with ideal clocks (*estimate*, placed against the routed tile's views) | `lane_signoff`; `spe_placement` | 61557ec; 769da0d |
 | hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps (sign-off); spe not yet timed with a tree | `lane_signoff` | 61557ec |
 | sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | bench run `test=workload` | 0260bb2 |
 | plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all ten runs | 0260bb2 |
@@ -31,8 +31,8 @@ it is placed, and its clock tree, routing and sign-off are open (see Closed and 
 | clock slew | 60 ps | lane 48.3 ps worst at SS, 27.0 ps at TT (sign-off) | `lane_signoff` | 61557ec |
 | static IR drop | 0.8% tile, 2.2% top | lane 0.21%; top not yet run | `lane_signoff` | 61557ec |
 | SLVT share | 28% of cells | lane 15.2%, spe 1.8%, both levels 12.5% (placed) | `scripts/check_slvt.py` on placement | 0ae5479 |
-| channels between tiles | 12 um | 10.8 um | `placement_4` | 2cda3d0 |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `placement_4` | 2cda3d0 |
+| channels between tiles | 12 um | 10.8 um | `spe_placement` | 769da0d |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_placement` | 769da0d |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
 | cells | lane 26,000, top 16,000 (planned) | lane 20,418 synthesized, 21,844 routed; top 37,608 synthesized | `first_synthesis`, `lane_signoff` | a1effe4, 61557ec |
 | DRC and LVS | clean | lane clean; top not yet routed | `lane_signoff` | 61557ec |
