@@ -14,7 +14,12 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -skip_last_gasp
+# a level may allow repair more buffers than the default share of its cells
+if {![info exists hold_buffer_percent]} {
+  set hold_buffer_percent 20
+}
+repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100 -skip_last_gasp \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

@@ -1,63 +1,332 @@
-# The tree builder puts SRAMs and tiles on one macro tree, clocked apart from the
-# registers. Each SRAM's clock pin is taken off before the tree and joined after
-# it to the leaf net of the nearest register on the same ungated clock, so that
-# it is clocked with the registers that face it.
+# The top's core clock tree is built here rather than by clock_tree_synthesis,
+# which put the SRAMs and tiles on a macro tree of their own, drove each gate's
+# flops from an ICGx1 and delayed the ungated registers by twelve buffers to
+# meet the gated ones (433 to 775 ps at SS before repair). Here each clock
+# gate, the free registers and the SRAMs head a group with the same number of
+# stages, under an upper tree of at most six loads a buffer, a root and an
+# entry buffer beside the pin. The tiles' clock pins are driven from the entry
+# by a trunk and a buffer each, so that the tiles' flops, some 184 ps inside,
+# meet the top's. The register clock is small and is left to
+# clock_tree_synthesis.
 set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set gate_cell ICGx4_ASAP7_75t_L
+set leaf_size 20
+set upper_size 6
+
+# the lane's insertion from its clock pin at SS, midway in its final report's 173 to 195 ps
+set lane_insertion 184e-12
+set delay_step 20e-12
+
+proc centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# halves across the wider spread until each part has at most size loads
+proc clusters {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[centre $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+# a buffer fed from net that takes the loads over, at their centroid unless a
+# place is given; a net named as its driver reads back from SPEF as its pins
+proc drive {net iterms name {master ""} {place ""}} {
+  global block buffer
+  if {$master eq ""} {
+    set master $buffer
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_output]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [centre $iterm] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  if {$place ne ""} {
+    lassign $place x y
+  } else {
+    set count [llength $iterms]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+  }
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+proc level {net prefix size} {
+  set index 0
+  foreach cluster [clusters [loads $net] $size] {
+    drive $net $cluster ${prefix}_$index
+    incr index
+  }
+}
+
+# leaves of at most leaf_size pins, then levels of at most upper_size buffers
+# until the net's own driver has that many loads or fewer
+proc subtree {net prefix} {
+  global leaf_size upper_size
+  level $net ${prefix}_leaf $leaf_size
+  set depth 0
+  while {[llength [loads $net]] > $upper_size} {
+    level $net ${prefix}_middle$depth $upper_size
+    incr depth
+  }
+  return [expr {$depth + 1}]
+}
+
+# Delay buffers set at SS come out short at FF beside wire, and left 90 ps
+# between groups there, so a shallow subtree first gets plain buffer stages
+# until every group has the same number of stages below its gate.
+proc pad {net prefix depth target} {
+  for {set stage $depth} {$stage < $target} {incr stage} {
+    drive $net [loads $net] ${prefix}_pad$stage
+  }
+}
+
+set clock_net [$block findNet clk]
+$clock_net setSigType CLOCK
+
+# sinks of the core clock: gates, tiles, and flops and SRAMs
+set gates {}
+set tiles {}
+set registers {}
 set srams {}
+foreach iterm [loads $clock_net] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend gates [$iterm getInst]
+  } elseif {$master eq "lane"} {
+    lappend tiles $iterm
+  } elseif {[string match fakeram* $master]} {
+    lappend srams $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+
+# Each gate is sized up and moved to its flops' centroid, since it drives
+# their subtree. The free registers get a plain buffer in a gate's place.
+# members holds each group's flop and SRAM clock pins.
+set members {}
+set depths {}
+set index 0
+foreach gate $gates {
+  replace_cell [$gate getName] $gate_cell
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set flops [loads $gated]
+  dict set members [$gate findITerm CLK] $flops
+  set x 0
+  set y 0
+  foreach iterm $flops {
+    lassign [centre $iterm] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x / [llength $flops] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $flops] - [$master getHeight] / 2}]
+  dict set depths $gated [subtree $gated clock_gate_$index]
+  incr index
+}
+set free_net [odb::dbNet_create $block clock_free]
+$free_net setSigType CLOCK
+foreach iterm $registers {
+  $iterm disconnect
+  $iterm connect $free_net
+}
+# free registers in leaves of eight, each balanced as a group of its own
+set leaf_size 8
+set free_depth [subtree $free_net clock_free]
+set leaf_size 20
 foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set pin [$inst findITerm clk]
-    lappend srams [list $inst [$pin getNet]]
-    $pin disconnect
+  if {[string match clock_free_leaf_* [$inst getName]]} {
+    dict set members [$inst findITerm A] [loads [[$inst findITerm Y] getNet]]
   }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+# An SRAM's clock pin sits on the macro's edge, away from the flops, and in a
+# leaf with them it came 170 ps late. Each SRAM gets a leaf of its own at its
+# pin, and the SRAMs together a buffer in a gate's place.
+set sram_net [odb::dbNet_create $block clock_sram]
+$sram_net setSigType CLOCK
+foreach iterm $srams {
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  drive $sram_net [list $iterm] clock_sram_[string map {. _} [[$iterm getInst] getName]] "" [list $x $y]
+}
+set sram_depth 1
+while {[llength [loads $sram_net]] > $upper_size} {
+  level $sram_net clock_sram_middle$sram_depth $upper_size
+  incr sram_depth
+}
+
+# every group as deep as the deepest, then the free registers and the SRAMs
+# behind a buffer each in a gate's place
+set deepest [tcl::mathfunc::max $free_depth $sram_depth {*}[dict values $depths]]
+set index 0
+dict for {net depth} $depths {
+  pad $net clock_gate_$index $depth $deepest
+  incr index
+}
+pad $free_net clock_free $free_depth $deepest
+pad $sram_net clock_sram $sram_depth $deepest
+set free [drive $clock_net [loads $free_net] clock_free]
+odb::dbNet_destroy $free_net
+set sram_buffer [drive $clock_net [loads $sram_net] clock_sram]
+dict set members [$sram_buffer findITerm A] $srams
+odb::dbNet_destroy $sram_net
+
+# upper tree over the gates and middle buffers, level by level, tiles aside
+foreach iterm $tiles {
+  $iterm disconnect
+}
+set depth 0
+while {[llength [loads $clock_net]] > $upper_size} {
+  level $clock_net clock_upper_$depth $upper_size
+  incr depth
+}
+
+# entry beside the pin, then the root at the centroid of its loads
+set port [lindex [$clock_net getBTerms] 0]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_place [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMax] + 2000}]]
+set root [drive $clock_net [loads $clock_net] clock_root]
+set entry [drive $clock_net [loads $clock_net] clock_entry "" $port_place]
+set entry_net [[$entry findITerm Y] getNet]
+
+# tiles: a trunk buffer at their pins' centroid and a buffer at each pin
+foreach iterm $tiles {
+  $iterm connect $entry_net
+}
+set tile_trunk [drive $entry_net $tiles clock_tile_trunk]
+foreach iterm $tiles {
+  lassign [$iterm getAvgXY] found x y
+  drive [[$tile_trunk findITerm Y] getNet] [list $iterm] clock_tile_[[$iterm getInst] getName] "" \
+    [list [expr {$x - 1500}] $y]
+}
+
+clock_tree_synthesis -clk_nets reg_clk -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
-
-# the leaf nets whose driver chain back to the SRAM's clock net holds buffers only
-proc ungated_leaf {root x y} {
-  set best ""
-  set distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set current $net
-    while {$current ne $root} {
-      set driver ""
-      foreach term [$current getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        set current ""
-        break
-      }
-      set current [[$driver findITerm A] getNet]
-    }
-    if {$current ne $root} {
-      continue
-    }
-    lassign [$inst getLocation] flop_x flop_y
-    set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$span < $distance} {
-      set distance $span
-      set best $net
-    }
-  }
-  return $best
-}
-foreach entry $srams {
-  lassign $entry inst root
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set leaf [ungated_leaf $root $x $y]
-  if {$leaf eq ""} {
-    utl::error FLW 150 "no ungated register leaf for [$inst getName]"
-  }
-  [$inst findITerm clk] connect $leaf
-}
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Groups with few or close flops come out early. Delay buffers ahead of each
+# such group bring its mean to within a step of the latest group's at SS.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc arrivals {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set found [sta::sta_to_db_pin $pin] [dict get $corners slow]
+  }
+  return $found
+}
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set latencies [arrivals]
+  set means {}
+  dict for {pin names} $members {
+    dict set means $pin [mean [lmap iterm $names {dict get $latencies $iterm}]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {pin time} $means {
+    set count [expr {int(($target - $time) / $delay_step)}]
+    for {set step 0} {$step < $count} {incr step} {
+      drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
+      incr delays
+      incr added
+    }
+  }
+  utl::info FLW 151 [format "round %d: groups from %.1f to %.1f ps at SS, %d delay buffers added" \
+    $round [expr {1e12 * [tcl::mathfunc::min {*}[dict values $means]]}] [expr {1e12 * $target}] $added]
+  if {$added == 0} {
+    break
+  }
+}
+
+# each tile's pin to within a step of the latest tile's
+estimate_parasitics -placement
+set latencies [arrivals]
+set latest [tcl::mathfunc::max {*}[lmap iterm $tiles {dict get $latencies $iterm}]]
+foreach iterm $tiles {
+  set count [expr {int(($latest - [dict get $latencies $iterm]) / $delay_step)}]
+  set tile_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set pin [$tile_buffer findITerm A]
+  for {set step 0} {$step < $count} {incr step} {
+    drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
+    incr delays
+  }
+}
+
+# The tiles' flops against the top's: delay buffers ahead of the tile trunk
+# when they come early, or ahead of the root when they come late.
+set tile_pins $tiles
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set latencies [arrivals]
+  set top_times {}
+  set tile_times {}
+  dict for {iterm time} $latencies {
+    if {$iterm in $tile_pins} {
+      lappend tile_times [expr {$time + $lane_insertion}]
+    } else {
+      lappend top_times $time
+    }
+  }
+  set top_mean [mean $top_times]
+  set tile_mean [mean $tile_times]
+  utl::info FLW 152 [format "round %d: top flops and SRAMs %.1f ps (%.1f to %.1f), tile flops %.1f ps at SS" \
+    $round [expr {1e12 * $top_mean}] [expr {1e12 * [tcl::mathfunc::min {*}$top_times]}] \
+    [expr {1e12 * [tcl::mathfunc::max {*}$top_times]}] [expr {1e12 * $tile_mean}]]
+  set steps [expr {int(abs($top_mean - $tile_mean) / $delay_step)}]
+  if {$steps == 0} {
+    break
+  }
+  set pin [expr {$top_mean > $tile_mean ? [$tile_trunk findITerm A] : [$root findITerm A]}]
+  for {set step 0} {$step < $steps} {incr step} {
+    drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
+    incr delays
+  }
+}
+utl::info FLW 153 [format "clock tree of %d gates, %d free registers, %d tiles, %d upper levels, %d delay buffers" \
+  [llength $gates] [llength $registers] [llength $tiles] $depth $delays]
+
+# Every one of the top's flops is on a scan chain, and the chains' hops
+# between clock groups need hold buffers. At the default 20% of the cells,
+# repair after the tree stopped at 10,192 of them (RSZ-0060).
+set hold_buffer_percent 40
