@@ -180,3 +180,12 @@ gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages 
      -
      - 0
      - 2,822.3
+   * - ``spe_clock_tree``
+     - spe
+     - clock tree and repair, hold not converged
+     - -17.4
+     -
+     - -83.9
+     -
+     -
+     -
