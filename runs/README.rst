@@ -189,3 +189,12 @@ gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages 
      -
      -
      -
+   * - ``spe_clock_tree``
+     - spe
+     - global routing, stopped in its 18th extra pass
+     -
+     -
+     -
+     -
+     -
+     -

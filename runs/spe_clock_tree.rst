@@ -123,3 +123,9 @@ judged again.
      - -17.4, -83.9
    * - cells
      - 60,552
+
+Global routing of this database was started (``make build/flow/spe/5_1_grt.odb``, eight threads) and
+stopped by hand after 13 minutes. The router was still removing overflow in its 18th of 30 extra passes,
+which had slowed from about 20 s to about 100 s each, so no overflow or timing figure of a routed top
+exists yet. It routed 1,510 clock nets over the 60,552 cells that the hold repair left, and is to be run
+again on the tree that the fix above gives.
