@@ -51,7 +51,13 @@ lane's clock tree, routing, GDS and hand-off views (LEF, Liberty at SS and FF, n
 whole sign-off run, `signoff run signoff/lane.toml`, which gives SIGNOFF PASS (`runs/lane_signoff.rst`).
 
 Open, and listed in `signoff/pending` where the project's own checks stand:
-- The top's clock tree, routing, GDS, views and sign-off run.
+- The top's clock tree is built (`runs/spe_clock_tree.rst`): the tiles' clock pins are reached at 277 to
+  291 ps at SS, which puts their flops at about 472 ps, and the top's flops and SRAMs at 438 to 550 ps. The
+  repair after it does not converge on hold: it added 17,398 hold buffers and left 440 scan inputs up to
+  80 ps short at FF (setup -17.4 ps at SS), because the sequencer's clock gates drive scattered flops whose
+  leaves, grouped by count only, come late at FF. Global routing on that database was stopped unconverged.
+  The next step is to group the leaves by their spread as well, then repair, route, finish and run
+  `signoff run signoff/spe.toml`. The top has no GDS, views or sign-off run yet.
 - Flat timing of the stall and operand paths across the hierarchy at SS and FF, in both modes.
 - Clock insertion and skew measured flat over the top and the eight tiles.
 - The scan shift simulation and the other own checks on the final netlists and layouts of both levels, and a
