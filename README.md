@@ -79,6 +79,7 @@ Yosys with its built-in slang reader, Verilator, Icarus Verilog, KLayout, the OR
 | `make lane spe` | both levels through detailed placement (`build/flow/`) |
 | `make lane-final` | the lane's clock tree, routing, GDS and hand-off views |
 | `make lane-signoff` | `signoff run signoff/lane.toml` on the routed lane |
+| `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS and sign-off (the tree's repair does not converge yet) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from fixed seeds |
 
 Every stage writes its database under `build/flow/<level>/` and reruns when the content of its inputs
