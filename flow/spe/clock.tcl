@@ -15,6 +15,10 @@ set gate_cell ICGx4_ASAP7_75t_L
 set leaf_size 20
 set upper_size 6
 
+# A leaf spread over the sequencer's far-apart flops came out 100 ps late at FF,
+# so a leaf is also split while its loads span more than this.
+set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
+
 # the lane's insertion from its clock pin at SS, midway in its final report's 173 to 195 ps
 set lane_insertion 184e-12
 set delay_step 20e-12
@@ -35,19 +39,21 @@ proc loads {net} {
 }
 
 # halves across the wider spread until each part has at most size loads
-proc clusters {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
+# within the given span
+proc clusters {iterms size {span ""}} {
   set points [lmap iterm $iterms {list $iterm {*}[centre $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && ($span eq "" || [llength $iterms] == 1 || max($width, $height) <= $span)} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [clusters [lrange $sorted $half end] $size $span]]
 }
 
 # a buffer fed from net that takes the loads over, at their centroid unless a
@@ -84,9 +90,9 @@ proc drive {net iterms name {master ""} {place ""}} {
   return $inst
 }
 
-proc level {net prefix size} {
+proc level {net prefix size {span ""}} {
   set index 0
-  foreach cluster [clusters [loads $net] $size] {
+  foreach cluster [clusters [loads $net] $size $span] {
     drive $net $cluster ${prefix}_$index
     incr index
   }
@@ -95,8 +101,8 @@ proc level {net prefix size} {
 # leaves of at most leaf_size pins, then levels of at most upper_size buffers
 # until the net's own driver has that many loads or fewer
 proc subtree {net prefix} {
-  global leaf_size upper_size
-  level $net ${prefix}_leaf $leaf_size
+  global leaf_size upper_size leaf_span
+  level $net ${prefix}_leaf $leaf_size $leaf_span
   set depth 0
   while {[llength [loads $net]] > $upper_size} {
     level $net ${prefix}_middle$depth $upper_size
@@ -325,6 +331,148 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 153 [format "clock tree of %d gates, %d free registers, %d tiles, %d upper levels, %d delay buffers" \
   [llength $gates] [llength $registers] [llength $tiles] $depth $delays]
+
+# Restitch the core clock's chains by clock arrival. Stitched by location at
+# global placement, the chains hopped between groups that the tree reaches up
+# to 100 ps apart at FF, and hold repair stopped at 17,398 buffers. Each chain
+# keeps its band of units from south to north, and its leaves now follow in
+# falling FF arrival, in steps of arrival_step, so that a hop goes to a flop
+# clocked no later than its source. Inside a step the leaves run west to east
+# and back, and inside a leaf by location.
+source flow/lib/scan.tcl
+set arrival_step 4e-12
+
+proc leaf_arrivals {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set found [sta::sta_to_db_pin $pin] [dict get $corners fast]
+  }
+  return $found
+}
+
+# the net that the port's input buffer drives, or the port's own net
+proc chain_head {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set inputs [loads $net]
+  if {[llength $inputs] == 1 && [string match BUF* [[[[lindex $inputs 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $inputs 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# buffers left driving nothing once the hops move, back to the first one with a load
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [loads $net]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc restitch {chains} {
+  global arrival_step
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals]
+  set flops {}
+  foreach inst [scan_flops] {
+    if {[clock_source [$inst findITerm CLK]] eq "clk"} {
+      lappend flops $inst
+    }
+  }
+  set units [chain_units $flops]
+  set keyed {}
+  foreach unit $units {
+    lappend keyed [list [lindex [[lindex $unit 0] getLocation] 1] $unit]
+  }
+  set units [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set count [llength $chains]
+  set per_chain [expr {([llength $units] + $count - 1) / $count}]
+  set old_nets {}
+  set worst 0
+  set hops 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [lindex $chains $chain] head tail
+    set band [lrange $units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+
+    # units by leaf, each leaf's mean arrival and centre
+    set leaves {}
+    foreach unit $band {
+      dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+      set times {}
+      set x 0
+      foreach unit $members {
+        lappend times [dict get $arrivals [[lindex $unit 0] findITerm CLK]]
+        incr x [lindex [[lindex $unit 0] getLocation] 0]
+      }
+      set time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      lappend keyed [list [expr {-int(floor($time / $arrival_step))}] [expr {$x / [llength $members]}] $members]
+    }
+    set order {}
+    set previous ""
+    set direction -increasing
+    foreach step [lsort -unique -integer [lmap entry $keyed {lindex $entry 0}]] {
+      set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+      set group [lsort -integer $direction -index 1 [lsearch -all -inline -index 0 -integer $keyed $step]]
+      foreach entry $group {
+        set members [lindex $entry 2]
+        set by_place {}
+        foreach unit $members {
+          lassign [[lindex $unit 0] getLocation] x y
+          lappend by_place [list $x $y $unit]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_place]] {
+          lappend order {*}[lindex $entry 2]
+        }
+      }
+    }
+
+    # reconnect, first from the head, last into the tile
+    set net $head
+    set previous_time ""
+    foreach inst $order {
+      set input [$inst findITerm SI]
+      lappend old_nets [[$input getNet] getName]
+      $input connect $net
+      set time [dict get $arrivals [$inst findITerm CLK]]
+      if {$previous_time ne "" && $time - $previous_time > $worst} {
+        set worst [expr {$time - $previous_time}]
+      }
+      set previous_time $time
+      set net [[$inst findITerm QN] getNet]
+    }
+    set term [[$block findInst [file dirname $tail]] findITerm [file tail $tail]]
+    lappend old_nets [[$term getNet] getName]
+    $term disconnect
+    $term connect $net
+    lappend report [llength $order]
+  }
+  foreach name [lsort -unique $old_nets] {
+    remove_dead_buffers [$block findNet $name]
+  }
+  utl::info FLW 154 [format "restitched chains of %s, hops at most %.1f ps later at FF" \
+    $report [expr {1e12 * $worst}]]
+}
+
+set core_tails {}
+foreach chain [dict get $scan_domains clk] {
+  lassign $chain port tail
+  lappend core_tails [list [chain_head $port] $tail]
+}
+restitch $core_tails
+
+# Hold buffers (HB1xp67 to HB4xp67, barred with the other xp cells) give a
+# scan hop its delay in one cell where BUFx2 takes several.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 
 # Every one of the top's flops is on a scan chain, and the chains' hops
 # between clock groups need hold buffers. At the default 20% of the cells,
