@@ -41,20 +41,22 @@ $(OUT)/$(1)/6_final.png: $(OUT)/$(1)/6_final.png.stamp
 	klayout -zz -r flow/lib/picture.py -rd gds=$(OUT)/$(1)/6_final.gds -rd png=$$@ > $(OUT)/$(1)/6_final.png.log 2>&1
 endef
 
-# the hand-off timing views, one corner a session
+# the hand-off timing views, one corner a session, from $(2), constraints
+# without a driving cell
 define views
-$(call backend_stage,$(1),final/$(1)_slow.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=slow)
-$(call backend_stage,$(1),final/$(1)_fast.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=fast)
-$(call backend_stage,$(1),final/$(1)_typical.lib,flow/lib/views.tcl,6_final.odb,constraints/$(1)_views.sdc,CORNER=typical)
+$(call backend_stage,$(1),final/$(1)_slow.lib,flow/lib/views.tcl,6_final.odb,$(2),CORNER=slow VIEWS_SDC=$(2))
+$(call backend_stage,$(1),final/$(1)_fast.lib,flow/lib/views.tcl,6_final.odb,$(2),CORNER=fast VIEWS_SDC=$(2))
+$(call backend_stage,$(1),final/$(1)_typical.lib,flow/lib/views.tcl,6_final.odb,$(2),CORNER=typical VIEWS_SDC=$(2))
 endef
 
 $(eval $(call backend,lane))
-$(eval $(call views,lane))
+$(eval $(call views,lane,constraints/lane_views.sdc))
 # the top's GDS takes the lane's own under each tile and leaves the kit's SRAMs empty
 SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 SPE_STREAM := -rd macros="$(OUT)/lane/final/lane.lef $(SRAM_LEFS)" -rd blocks=$(OUT)/lane/6_final.gds \
   -rd abstract="fakeram_256x128 fakeram7_64x256"
 $(eval $(call backend,spe,$(LANE_VIEWS),$(OUT)/lane/final/lane.lef $(OUT)/lane/6_final.gds,$(SPE_STREAM)))
+$(eval $(call views,spe,constraints/views/spe.sdc))
 
 .PHONY: lane-route lane-final lane-signoff
 lane-route: $(OUT)/lane/5_2_route.odb
@@ -67,7 +69,8 @@ lane-signoff: lane-final
 .PHONY: spe-cts spe-route spe-final spe-signoff
 spe-cts: $(OUT)/spe/4_cts.odb
 spe-route: $(OUT)/spe/5_2_route.odb
-spe-final: $(OUT)/spe/6_final.gds $(OUT)/spe/6_final.rpt $(OUT)/spe/6_final.png
+spe-final: $(OUT)/spe/6_final.gds $(OUT)/spe/6_final.rpt $(OUT)/spe/6_final.png \
+  $(OUT)/spe/final/spe_slow.lib $(OUT)/spe/final/spe_fast.lib $(OUT)/spe/final/spe_typical.lib
 
 spe-signoff: spe-final lane-signoff
 	signoff run signoff/spe.toml -j $(BACKEND_THREADS) --out build/signoff_spe

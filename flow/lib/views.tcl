@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 read_database $out/6_final.odb $corner
 # one set of extraction rules, so the typical view reads the slow corner's file
 read_spef $out/final/${design}_[expr {$corner eq "typical" ? "slow" : $corner}].spef
-read_sdc constraints/${design}_views.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # the tree's own delay stays in the arcs, with no source latency
