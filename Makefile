@@ -112,4 +112,10 @@ early: lane spe
 clean-flow:
 	rm -rf $(OUT)/lane $(OUT)/spe
 
+# the project's own checks on both levels' final results, after both sign-off runs
+SIGNOFF_CHECKS_OUT ?= build/signoff_checks
+.PHONY: signoff
+signoff: lane-final spe-final lane-signoff spe-signoff
+	FLOW_OUT=$(OUT) CHECKS_OUT=$(SIGNOFF_CHECKS_OUT) THREADS=$(NUM_CORES) scripts/signoff_checks.sh
+
 include flow/backend.mk

@@ -60,6 +60,25 @@ EOF
 openroad -no_init -exit "$bad/thin_floorplan.tcl" > "$bad/thin_floorplan.log" 2>&1 || exit 1
 expect_failure outline_lane 'outside 57.0 to 59.0%' openroad -python -exit scripts/check_outline.py "$bad/lane_thin.odb"
 
+# sign-off runner: the thinned floorplan in a copy of the flow's results
+mkdir -p "$bad/flow/lane"
+cp "$bad/lane_thin.odb" "$bad/flow/lane/2_floorplan.odb"
+expect_failure signoff_checks 'FAIL +outline +lane +.*outside 57.0 to 59.0%' \
+  env FLOW_OUT="$bad/flow" CHECKS_OUT="$bad/signoff_checks" scripts/signoff_checks.sh outline
+
+# bump sources: the first VDD point of a copy of the top's configuration moved 1 um along its strap
+top_placed=$(dirname "$placed")/../spe/3_place.odb
+python3 - signoff/spe.flow.toml "$bad/spe.flow.toml" << 'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+point = re.compile(r'\["M9", ([0-9.]+), ([0-9.]+)\]').search(text, text.index("sources.VDD"))
+moved = f'["M9", {point.group(1)}, {float(point.group(2)) + 1.0:.3f}]'
+open(sys.argv[2], "w").write(text[:point.start()] + moved + text[point.end():])
+EOF
+expect_failure bump_sources 'VDD: .*, different' openroad -python -exit scripts/bump_sources.py "$top_placed" "$bad/spe.flow.toml"
+
 # scan shift: the first scan input in the netlist tied low, which cuts one chain
 sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" "$bad/lane.v" > "$bad/lane_cut.v"
 cmp -s "$bad/lane.v" "$bad/lane_cut.v" && { echo "scan_shift: the edit matched nothing"; exit 1; }
