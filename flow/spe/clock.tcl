@@ -141,43 +141,88 @@ foreach iterm [loads $clock_net] {
   }
 }
 
-# Each gate is sized up and moved to its flops' centroid, since it drives
-# their subtree. The free registers get a plain buffer in a gate's place.
-# members holds each group's flop and SRAM clock pins.
-set members {}
-set depths {}
-set index 0
-foreach gate $gates {
-  replace_cell [$gate getName] $gate_cell
-  set gated [[$gate findITerm GCLK] getNet]
-  $gated setSigType CLOCK
-  set flops [loads $gated]
-  dict set members [$gate findITerm CLK] $flops
+# A gate's flops can spread along the whole feeder strip. Such a gate drove a
+# subtree that crossed the die twice, and its flops came 80 ps late once
+# routed. Each gate's flops are therefore split into regions of at most
+# region_span, narrower than a plane SRAM, so that no region's centre falls on
+# one, and each region gets its own copy of the gate at its centroid,
+# sized up, with a subtree below it. The free registers get a plain buffer in a
+# gate's place for each region. members holds each group's flop and SRAM clock
+# pins.
+set region_span [expr {20 * [$block getDbUnitsPerMicron]}]
+
+proc move_to_centroid {inst iterms} {
   set x 0
   set y 0
-  foreach iterm $flops {
+  foreach iterm $iterms {
     lassign [centre $iterm] load_x load_y
     incr x $load_x
     incr y $load_y
   }
-  set master [$gate getMaster]
-  $gate setLocation [expr {$x / [llength $flops] - [$master getWidth] / 2}] \
-    [expr {$y / [llength $flops] - [$master getHeight] / 2}]
-  dict set depths $gated [subtree $gated clock_gate_$index]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / [llength $iterms] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $iterms] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set groups {}
+set index 0
+set copies 0
+foreach gate $gates {
+  replace_cell [$gate getName] $gate_cell
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set region_index 0
+  foreach region [clusters [loads $gated] [llength [loads $gated]] $region_span] {
+    if {$region_index == 0} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region_index]
+      $copy setSourceType TIMING
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block clock_gate_${index}_${region_index}_gated]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $region {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    lappend groups [list $copy $net $region clock_gate_${index}_$region_index]
+    incr region_index
+  }
   incr index
 }
-set free_net [odb::dbNet_create $block clock_free]
-$free_net setSigType CLOCK
-foreach iterm $registers {
-  $iterm disconnect
-  $iterm connect $free_net
+set depths {}
+foreach group $groups {
+  lassign $group copy net region prefix
+  move_to_centroid $copy $region
+  dict set members [$copy findITerm CLK] $region
+  dict set depths $net [list $prefix [subtree $net $prefix]]
 }
-# free registers in leaves of eight, each balanced as a group of its own
+
+# free registers in leaves of eight, each leaf balanced as a group of its own
+set free_nets {}
 set leaf_size 8
-set free_depth [subtree $free_net clock_free]
+set region_index 0
+foreach region [clusters $registers [llength $registers] $region_span] {
+  set net [odb::dbNet_create $block clock_free_$region_index]
+  $net setSigType CLOCK
+  foreach iterm $region {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set depths $net [list clock_free_$region_index [subtree $net clock_free_$region_index]]
+  lappend free_nets $net
+  incr region_index
+}
 set leaf_size 20
 foreach inst [$block getInsts] {
-  if {[string match clock_free_leaf_* [$inst getName]]} {
+  if {[string match clock_free_*_leaf_* [$inst getName]]} {
     dict set members [$inst findITerm A] [loads [[$inst findITerm Y] getNet]]
   }
 }
@@ -197,19 +242,19 @@ while {[llength [loads $sram_net]] > $upper_size} {
   level $sram_net clock_sram_middle$sram_depth $upper_size
   incr sram_depth
 }
+dict set depths $sram_net [list clock_sram $sram_depth]
 
 # every group as deep as the deepest, then the free registers and the SRAMs
 # behind a buffer each in a gate's place
-set deepest [tcl::mathfunc::max $free_depth $sram_depth {*}[dict values $depths]]
-set index 0
-dict for {net depth} $depths {
-  pad $net clock_gate_$index $depth $deepest
-  incr index
+set deepest [tcl::mathfunc::max {*}[lmap entry [dict values $depths] {lindex $entry 1}]]
+dict for {net entry} $depths {
+  lassign $entry prefix depth
+  pad $net $prefix $depth $deepest
 }
-pad $free_net clock_free $free_depth $deepest
-pad $sram_net clock_sram $sram_depth $deepest
-set free [drive $clock_net [loads $free_net] clock_free]
-odb::dbNet_destroy $free_net
+foreach net $free_nets {
+  drive $clock_net [loads $net] [$net getName]
+  odb::dbNet_destroy $net
+}
 set sram_buffer [drive $clock_net [loads $sram_net] clock_sram]
 dict set members [$sram_buffer findITerm A] $srams
 odb::dbNet_destroy $sram_net
@@ -232,21 +277,53 @@ set root [drive $clock_net [loads $clock_net] clock_root]
 set entry [drive $clock_net [loads $clock_net] clock_entry "" $port_place]
 set entry_net [[$entry findITerm Y] getNet]
 
-# tiles: a trunk buffer at their pins' centroid and a buffer at each pin
+# Tiles: a buffer at each pin, a buffer for each column on the line of its
+# pins, and a trunk where the channel between the columns crosses the middle
+# row channel, so that every leg runs in a channel. A trunk at the pins'
+# centroid stood inside a tile, and its legs to the west column came 60 ps
+# late once routed.
+set pin_xs {}
+set pin_ys {}
+foreach iterm $tiles {
+  lassign [$iterm getAvgXY] found x y
+  lappend pin_xs $x
+  lappend pin_ys $y
+}
+set west_x [tcl::mathfunc::min {*}$pin_xs]
+set east_x [tcl::mathfunc::max {*}$pin_xs]
+set middle_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
 foreach iterm $tiles {
   $iterm connect $entry_net
 }
-set tile_trunk [drive $entry_net $tiles clock_tile_trunk]
-foreach iterm $tiles {
-  lassign [$iterm getAvgXY] found x y
-  drive [[$tile_trunk findITerm Y] getNet] [list $iterm] clock_tile_[[$iterm getInst] getName] "" \
-    [list [expr {$x - 1500}] $y]
+set tile_trunk [drive $entry_net $tiles clock_tile_trunk "" [list [expr {$east_x - 5000}] $middle_y]]
+set trunk_net [[$tile_trunk findITerm Y] getNet]
+foreach column {west east} {
+  set column_x [set ${column}_x]
+  set column_tiles [lmap iterm $tiles {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $column_x) > 1000} continue
+    set iterm
+  }]
+  set column_buffer [drive $trunk_net $column_tiles clock_tile_$column "" [list [expr {$column_x - 3000}] $middle_y]]
+  foreach iterm $column_tiles {
+    lassign [$iterm getAvgXY] found x y
+    drive [[$column_buffer findITerm Y] getNet] [list $iterm] clock_tile_[[$iterm getInst] getName] "" \
+      [list [expr {$x - 1500}] $y]
+  }
 }
 
 clock_tree_synthesis -clk_nets reg_clk -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# the gate copies share their enable, whose nets now reach across the zones
+repair_design
+
+# The delays below are judged on legal places. Delay buffers stacked on a
+# centre over an SRAM were legalized to either side of it in turn, and each
+# then drove a wire across it.
+detailed_placement
 
 # Groups with few or close flops come out early. Delay buffers ahead of each
 # such group bring its mean to within a step of the latest group's at SS.
@@ -283,6 +360,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$added == 0} {
     break
   }
+  detailed_placement
 }
 
 # each tile's pin to within a step of the latest tile's
@@ -298,6 +376,7 @@ foreach iterm $tiles {
     incr delays
   }
 }
+detailed_placement
 
 # The tiles' flops against the top's: delay buffers ahead of the tile trunk
 # when they come early, or ahead of the root when they come late.
@@ -328,9 +407,10 @@ for {set round 0} {$round < 4} {incr round} {
     drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
     incr delays
   }
+  detailed_placement
 }
-utl::info FLW 153 [format "clock tree of %d gates, %d free registers, %d tiles, %d upper levels, %d delay buffers" \
-  [llength $gates] [llength $registers] [llength $tiles] $depth $delays]
+utl::info FLW 153 [format "clock tree of %d gates with %d copies, %d free registers, %d tiles, %d upper levels, %d delay buffers" \
+  [llength $gates] $copies [llength $registers] [llength $tiles] $depth $delays]
 
 # Restitch the core clock's chains by clock arrival. Stitched by location at
 # global placement, the chains hopped between groups that the tree reaches up
