@@ -100,9 +100,7 @@ ps. The late flops belong to the sequencer's own small gates (``u_sequencer.u_co
 ``u_valid_gate``), whose flops lie far apart: a leaf of 12 or 13 of them took two more long-wire buffers
 (``max_length*``) from the register clock's tree repair, which also mends the nets of this tree, and ended
 more than 100 ps behind the halo channel's groups at FF. The clusters are made by count only, so the cause
-is the tree's own, not the repair's. The fix still to make is clusters bounded by their span as well as by
-their count, and a tree that the repair of the register clock leaves alone, before the post-tree repair is
-judged again.
+is the tree's own, not the repair's. The changes that followed are in Second tree below.
 
 .. list-table:: Tree stage, placement wire estimate
    :header-rows: 1
@@ -129,3 +127,53 @@ stopped by hand after 13 minutes. The router was still removing overflow in its 
 which had slowed from about 20 s to about 100 s each, so no overflow or timing figure of a routed top
 exists yet. It routed 1,510 clock nets over the 60,552 cells that the hold repair left, and is to be run
 again on the tree that the fix above gives.
+
+
+Second tree
+-----------
+
+Three changes came first, at commit ``6c3fcc7``. Leaves are split while their flops span more than 25 um,
+as well as by count. After the tree, the core clock's chains are stitched again: each chain keeps its band
+of flops from south to north, and its leaves follow in falling arrival at FF, in steps of 4 ps, so that a
+scan hop goes to a flop clocked no later than its source (the latest hop is 4.2 ps later). The kit's hold
+buffers ``HB1xp67`` to ``HB4xp67`` are freed for the repair after the tree. On the same placement, hold
+endpoints before repair fell from 11,340 to 5,468, and the repair met setup and hold with 413 hold buffers
+in place of 17,398.
+
+Global routing of that database passed with no overflow after 23 extra passes, but on its wires the tree
+spread out again. The top's flops and SRAMs lay between 443 and 576 ps at SS and the tiles' clock pins
+between 272 and 346 ps, and hold at the tiles' operand pins was 96 ps short at FF. Reading the routed tree
+gave two causes. A gate's flops can lie along the whole feeder strip, so its subtree crossed the die twice,
+and the centres of its buffers fell on the plane SRAMs, where legalization moved stacked delay buffers to
+either side of the macro in turn, so that each drove a wire across it (slews of 50 to 68 ps). The tiles'
+trunk at the pins' centroid stood inside a tile, and its legs to the west column came 60 ps late.
+
+At commit ``cf28dab`` each gate's flops are split into regions of at most 20 um, narrower than a plane
+SRAM, and each region has its own copy of the gate at its centre (630 copies of 74 gates), the free
+registers likewise. The tiles' trunk stands where the channel between the columns crosses the middle row
+channel, with a buffer for each column on the line of its pins, so every leg runs in a channel. The tree's
+cells are legalized before each round of delay buffers, which are then judged on legal places. The figures
+below come from a trial of ``flow/spe/clock.tcl`` on the committed placement, read after a global route of
+five passes.
+
+.. list-table:: Tree against global routing, SS (FF)
+   :header-rows: 1
+
+   * - Tree
+     - Top flops and SRAMs (ps)
+     - Tile clock pins (ps)
+     - Delay buffers
+   * - ``6c3fcc7``
+     - 443 to 576 (262 to 382)
+     - 272 to 346 (179 to 249)
+     - 485
+   * - ``cf28dab``
+     - 482 to 521 (298 to 336)
+     - 300 to 333 (200 to 231)
+     - 3,407
+
+With the tiles' flops 173 to 195 ps behind their pins at SS, the flat spread on these wires is about 473 to
+528 ps, within the 100 ps skew and the 595 ps insertion of the requirements. The price is 3,407 delay
+buffers (``BUFx2``), since the shallow regions are brought to the deepest. The tree stage (``make spe-cts``)
+on this tree repaired setup from -118.5 ps (clock-gate enables, whose nets now reach every copy) to +12.7
+ps and hold to +10.7 ps with 1,260 hold buffers, on the placement's wire estimate.
