@@ -36,15 +36,16 @@ for rail in ("VDD", "VSS"):
     if not straps[rail]:
         sys.exit(f"BUMP SOURCES FAIL: {rail} has no vertical strap on M9")
 
-# Pad columns stand over the middle of a VDD and VSS strap pair, every second
-# pair on the 25 um strap pitch, so that each pad covers one strap of each rail.
+# Pad columns stand over the middle of a VDD and VSS strap pair, on every pair
+# that the 50 um pitch meets, and each pad feeds every strap of its rail under it.
 pairs = []
 for centre, width, low, high in straps["VDD"]:
     nearest = min(straps["VSS"], key=lambda strap: abs(strap[0] - centre))
     if abs(nearest[0] - centre) < PAD_UM / 2:
         pairs.append((centre + nearest[0]) / 2)
 inside = [x for x in pairs if x - PAD_UM / 2 >= 0.0 and x + PAD_UM / 2 <= die_width]
-choices = [inside[start::2] for start in (0, 1)]
+step = max(1, round(PITCH_UM / (inside[1] - inside[0]))) if len(inside) > 1 else 1
+choices = [inside[start::step] for start in range(step)]
 columns = max(choices, key=lambda xs: (len(xs), -abs((xs[0] + xs[-1]) / 2 - die_width / 2) if xs else 0.0))
 if len(columns) < 2 or any(abs(b - a - PITCH_UM) > 0.01 for a, b in zip(columns, columns[1:])):
     sys.exit(f"BUMP SOURCES FAIL: the strap pairs at {pairs} give no {PITCH_UM:.0f} um column pitch")

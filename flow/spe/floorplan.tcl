@@ -119,8 +119,10 @@ foreach channel $channels {
 # power straps of the core grid, used below to keep pins off their tracks
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
-set m5_offset 2.0
+set m5_pitch 5.4
+# This offset puts a strap pair just inside the row ends beside the plane and
+# halo columns, where clock gates sit at the end of rails that are fed from one side.
+set m5_offset 3.48
 
 # router side: each link's pins beside its banks, the output port beside the
 # output queue at the south end, on M4 and M6 alternately
@@ -171,10 +173,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.0
+# M8 and M9 are thin and 2 um at most, so they go on a fine pitch that puts two
+# straps of each rail under every 16 um bump pad
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
