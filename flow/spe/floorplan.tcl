@@ -175,10 +175,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.0
-# M8 and M9 are thin and 2 um at most, so they go on a fine pitch that puts two
-# straps of each rail under every 16 um bump pad
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 1.0
+# M8 and M9 are thin and 2 um at most, and from 1.805 um a via onto them needs two
+# cuts, so 1.8 um straps go on a fine pitch that puts two straps of each rail
+# under every 16 um bump pad
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
