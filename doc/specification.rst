@@ -513,6 +513,12 @@ clock pins and the top's flops are balanced to the tile flops. The skew is withi
 element, which only a measurement over the flat design shows. The ``reg_clk`` tree serves only the register
 side in the south strip. Registers at the element's ports are clocked near the mean arrival.
 
+The top's tree is built by its own script. Each clock gate's flops are split into regions of at most 20 um,
+and each region has its own copy of the gate, with a subtree of leaves and buffer levels below it. Every
+group (gate copy, free registers, SRAMs) has the same number of stages, and delay buffers bring the groups'
+mean arrivals together. The tiles' clock pins are reached through a trunk and column buffers in the channels,
+early enough that the tiles' flops meet the top's.
+
 The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
 corner and mode.
@@ -550,7 +556,9 @@ register map, coefficient table) are gated too.
 There are nine chains at the top ports. Chain k (0 to 7) runs through the top's own ``clk`` flops and then
 the four chains of tile k in series. Chain 8 holds the ``reg_clk`` domain. No chain ends on a synchronizer's
 first stage. At placement the stitch gave the lane four chains of 501 to 502 flops and the top eight chains
-of 1,294 of its own flops ahead of each tile's 2,007, and 79 flops in chain 8.
+of 1,294 of its own flops ahead of each tile's 2,007, and 79 flops in chain 8. Once the top's clock tree is
+built, its ``clk`` chains are stitched again in falling clock arrival at FF, each keeping its band of flops,
+so that a scan hop goes to a flop clocked no later than its source.
 
 
 Verification
