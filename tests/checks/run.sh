@@ -85,7 +85,28 @@ cmp -s "$bad/lane.v" "$bad/lane_cut.v" && { echo "scan_shift: the edit matched n
 expect_failure scan_shift '0 of 64 pattern bits intact' scripts/check_scan_shift.sh lane "$bad/lane_cut.v"
 
 # insertion: the placed lane before clock tree synthesis
-expect_failure insertion ', miss$' env DESIGN=lane NETLISTS="$bad/lane.v" sta -no_init -exit scripts/check_insertion.tcl
+expect_failure insertion ', miss$' env DESIGN=lane NETLISTS="$bad/lane.v" TOP_PARASITICS=none sta -no_init -exit scripts/check_insertion.tcl
+
+# insertion and flat timing: the routed lane's parasitics without their first net
+lane_final=$(dirname "$placed")/final
+awk '/^\*D_NET \*1 /{skip = 1} !skip {print} skip && /^\*END/{skip = 0}' "$lane_final/lane_slow.spef" > "$bad/lane_open.spef"
+cmp -s "$lane_final/lane_slow.spef" "$bad/lane_open.spef" && { echo "insertion_spef: the edit matched nothing"; exit 1; }
+expect_failure insertion_spef 'drivers without parasitics at slow: [0-9]+, first ' env DESIGN=lane NETLISTS="$lane_final/lane.v" \
+  SPEF_SLOW="$bad/lane_open.spef" SPEF_FAST="$bad/lane_open.spef" sta -no_init -exit scripts/check_insertion.tcl
+
+# flat timing: the top's placed netlist, before its clock tree, around the routed lane
+cat > "$bad/write_top.tcl" << EOF
+read_db $(dirname "$placed")/../spe/3_place.odb
+write_verilog $bad/spe.v
+EOF
+openroad -no_init -exit "$bad/write_top.tcl" > "$bad/write_top.log" 2>&1 || exit 1
+flat=(env CORNER=slow MODE=func OUT="$bad/flat_timing" TOP_PARASITICS=none)
+expect_failure flat_timing_netlist 'without a netlist or a library: [0-9]+, first u_lane_' "${flat[@]}" NETLISTS="$bad/spe.v" \
+  SPEF="u_lane_*=$lane_final/lane_slow.spef" sta -no_init -exit scripts/flat_timing.tcl
+expect_failure flat_timing_spef 'drivers without parasitics: [0-9]+, first u_lane_' "${flat[@]}" NETLISTS="$lane_final/lane.v $bad/spe.v" \
+  SPEF="u_lane_*=$bad/lane_open.spef" sta -no_init -exit scripts/flat_timing.tcl
+expect_failure flat_timing '^hold: worst -[0-9.]+ ps, [1-9][0-9]* failing endpoints' "${flat[@]}" \
+  NETLISTS="$lane_final/lane.v $bad/spe.v" SPEF="u_lane_*=$lane_final/lane_slow.spef" sta -no_init -exit scripts/flat_timing.tcl
 
 echo "$survivors checks did not fail on their bad input"
 exit $((survivors > 0))
