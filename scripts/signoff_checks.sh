@@ -232,8 +232,10 @@ for name in $selected; do
         tests/array/run.sh
       ;;
     flat-timing)
-      # placeholder until the flat timing script lands; a pending row never covers it
-      line FAIL flat-timing spe "placeholder: the runner has no command line for the flat timing script yet, so nothing was timed"
+      check flat-timing spe '^FLAT TIMING PASS$' '^(func|shift)/(slow|fast): ' \
+        "$lane_netlist" "$spe_netlist" "$flow/spe/final/spe_slow.spef" "$flow/spe/final/spe_fast.spef" \
+        "$flow/lane/final/lane_slow.spef" "$flow/lane/final/lane_fast.spef" -- \
+        scripts/flat_timing.sh "$out/flat_timing" "$lane_netlist" "$spe_netlist"
       ;;
   esac
 done
