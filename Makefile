@@ -117,5 +117,6 @@ SIGNOFF_CHECKS_OUT ?= build/signoff_checks
 .PHONY: signoff
 signoff: lane-final spe-final lane-signoff spe-signoff
 	FLOW_OUT=$(OUT) CHECKS_OUT=$(SIGNOFF_CHECKS_OUT) THREADS=$(NUM_CORES) scripts/signoff_checks.sh
+	tests/checks/run.sh $(OUT)/lane/3_place.odb $(OUT)/lane/2_floorplan.odb
 
 include flow/backend.mk
