@@ -1,0 +1,14 @@
+# The top's global routing with the kit's derating of 0.25 on every layer left
+# 116 overflows after thirty passes, at the tiles' pin edges and in the halo
+# channel, while M4 to M7 stayed under 40% used. Less derating above M3 routed
+# the same database with none after thirteen passes. The adjustment is set
+# again ahead of every global_route call, since each stage's database read
+# sets the kit's.
+proc route_adjustments {args} {
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.10
+}
+trace add execution global_route enter route_adjustments
+
+source flow/lib/global_route.tcl
