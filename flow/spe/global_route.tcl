@@ -11,4 +11,12 @@ proc route_adjustments {args} {
 }
 trace add execution global_route enter route_adjustments
 
+# A long-wire buffer that the repair puts over the middle of a tile lies more
+# than the legalizer's default 500 sites and 100 rows from the nearest free row
+# (DPL-0036), so the top's legalization may move cells as far as a tile's half.
+rename detailed_placement detailed_placement_default
+proc detailed_placement {args} {
+  detailed_placement_default -max_displacement {1000 200} {*}$args
+}
+
 source flow/lib/global_route.tcl
