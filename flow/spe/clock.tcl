@@ -312,7 +312,18 @@ foreach column {west east} {
   }
 }
 
-clock_tree_synthesis -clk_nets reg_clk -root_buf BUFx12_ASAP7_75t_L \
+# The tree builder gives a net behind a clock gate a tree only when it is
+# listed, and the register clock's request gate drove its 41 flops with a
+# 330 ps slew at SS without one.
+set register_clock_nets [list reg_clk]
+foreach iterm [loads [$block findNet reg_clk]] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    lappend register_clock_nets [$gated getName]
+  }
+}
+clock_tree_synthesis -clk_nets $register_clock_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
