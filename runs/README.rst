@@ -198,3 +198,66 @@ gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages 
      -
      -
      -
+   * - ``spe_clock_tree`` (second tree, ``6c3fcc7``)
+     - spe
+     - clock tree and repair, 413 hold buffers
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``spe_clock_tree`` (second tree, ``6c3fcc7``)
+     - spe
+     - global routing, no overflow after 23 extra passes; top flops 443 to 576 ps at SS on its wires
+     - -84.1 (before repair)
+     -
+     - -96.4 (before repair)
+     - 0
+     -
+     -
+   * - ``spe_route`` (``64ddbe5``, grid ``2e7d2eb``)
+     - spe
+     - clock tree and repair, 3,869 delay buffers, 4,286 hold buffers
+     - +1.7
+     - 0
+     - +8.0
+     -
+     -
+     -
+   * - ``spe_route``
+     - spe
+     - global routing and repair, 410 hold buffers
+     - +10.8
+     - 0
+     - met (15 ps margin)
+     - 0
+     -
+     -
+   * - ``spe_route``
+     - spe
+     - detailed routing, 64 passes, 82 min
+     -
+     -
+     -
+     -
+     - 9
+     -
+   * - ``spe_route``
+     - spe
+     - final, extracted; clock slew over 60 ps at 34 pins (SS)
+     - -26.0
+     - -215.6
+     - +5.2
+     -
+     - 9
+     - 8,244.9
+   * - ``spe_route``
+     - spe
+     - sign-off, SIGNOFF FAIL (equiv, rtl, crossings, routing, lvs, slack, electrical)
+     - -26.0
+     -
+     - +5.3
+     -
+     - 9 (router), 0 (DRC)
+     - 8,244.9

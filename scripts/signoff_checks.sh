@@ -17,7 +17,7 @@ mkdir -p "$out"
 rm -f "$out/summary.txt"
 
 all_checks="slvt outline floorplan channels bump-sources read-to-write four-state-final insertion-flat
-  scan-shift-final array-ring flat-timing"
+  scan-shift-final array-ring flat-timing clock-slew"
 selected=${*:-$all_checks}
 for name in $selected; do
   if [[ " $(echo $all_checks) " != *" $name "* ]]; then
@@ -230,6 +230,21 @@ for name in $selected; do
     array-ring)
       check array-ring rtl '^[0-9]+ passed, 0 failed$' '^[0-9]+ passed, [0-9]+ failed' tests/array/run.sh -- \
         tests/array/run.sh
+      ;;
+    clock-slew)
+      # the final report's count of clock tree pins over the kit's 60 ps at SS
+      for level in lane spe; do
+        report=$flow/$level/6_final.rpt
+        misses=$(awk '$1 == "clock_slew_misses" { print $2 }' "$report" 2>/dev/null)
+        worst=$(awk '$1 == "clock_slew_worst_ps" { print $2 }' "$report" 2>/dev/null)
+        if [ -z "$misses" ] || [ -z "$worst" ]; then
+          result clock-slew $level FAIL "cannot run, no clock slew figures in $report"
+        elif [ "$misses" -eq 0 ]; then
+          result clock-slew $level PASS "worst $worst ps at SS, no pin over 60 ps"
+        else
+          result clock-slew $level FAIL "$misses pins over 60 ps at SS, worst $worst ps, listed in $flow/$level/6_final.clock_slew.rpt"
+        fi
+      done
       ;;
     flat-timing)
       check flat-timing spe '^FLAT TIMING PASS$' '^(func|shift)/(slow|fast): ' \
