@@ -7,35 +7,39 @@ halo links bring the neighbours' points, an output port returns the updated poin
 register port on its own clock configures the element. The tile (`lane`) is hardened once and placed eight
 times in the top (`spe`), which also holds twelve SRAMs.
 
-![spe placed](runs/spe_placement.png)
+![spe routed](runs/spe_final.png)
 
-The placed top, 273.3 x 308.1 um (run `spe_placement` in `runs/README.rst`, its third row): halo banks and planes in the
-west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east (grey). The routed tile alone is
-`runs/lane_final.png`.
+The routed top, 273.3 x 308.1 um (run `spe_route` in `runs/README.rst`, commit 64ddbe5): halo banks and planes
+in the west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east, drawn from the top's
+GDS with the lane's own layout in each tile. The routed tile alone is `runs/lane_final.png`, and the placed
+top `runs/spe_placement.png`.
 
 ## Targets and results
 
-Figures marked *estimate* rest on a layout that is not yet routed, or on the SRAMs' typical-only views.
-The lane tile is signed off (SIGNOFF PASS, `runs/lane_signoff.rst`, commit 61557ec). The top is not signed off:
-it is placed, and its clock tree, routing and sign-off are open (see Closed and open).
+Figures marked *estimate* rest on the SRAMs' typical-only views or on a layout before extraction. The lane
+tile is signed off (SIGNOFF PASS, `runs/lane_reroute.rst`, commit 61557ec). The top is routed and has a whole
+sign-off run, `signoff run signoff/spe.toml`, which gives SIGNOFF FAIL with 22 checks passed and seven
+failed (`runs/spe_route.rst`, commit 64ddbe5 for the layout); every miss is listed in `signoff/pending`.
+Top figures below come from that run and that commit.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (routed, sign-off); spe +24.3 ps with ideal clocks (*estimate*, placed against the routed tile's views) | `lane_signoff`; `spe_placement` | 61557ec; 769da0d |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps (sign-off); spe not yet timed with a tree | `lane_signoff` | 61557ec |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe -26.0 ps on 16 clock-gate enables (sign-off, *estimate*); flat over both levels -101.8 ps on the stall paths into the east tiles | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +5.3 ps (sign-off); flat +1.0 ps | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
 | sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | bench run `test=workload` | 0260bb2 |
 | plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all ten runs | 0260bb2 |
 | random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass (seeds 1 and 2, and alternating backpressure) | bench runs `random`, `alternate` | 0260bb2 |
-| clock insertion, pin to every flop and SRAM | 595 ps | lane alone 173 to 195 ps at SS; flat over the top not yet measured | `lane_signoff` | 61557ec |
-| clock skew over the flat design | 100 ps | lane alone 21.6 ps at SS; flat not yet measured | `lane_signoff` | 61557ec |
-| clock slew | 60 ps | lane 48.3 ps worst at SS, 27.0 ps at TT (sign-off) | `lane_signoff` | 61557ec |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21%; top not yet run | `lane_signoff` | 61557ec |
-| SLVT share | 28% of cells | lane 15.2%, spe 1.8%, both levels 12.5% (placed) | `scripts/check_slvt.py` on placement | 0ae5479 |
-| channels between tiles | 12 um | 10.8 um | `spe_placement` | 769da0d |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_placement` | 769da0d |
+| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 445.8 to 525.2 ps at SS, 276.2 to 339.8 ps at FF (flat) | `spe_route` | 64ddbe5 |
+| clock skew over the flat design | 100 ps | 79.5 ps at SS, 63.6 ps at FF | `spe_route` | 64ddbe5 |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 29.2 ps; at SS the lane's worst is 48.3 ps and 34 pins of the top's tree exceed 60 ps (worst 149.2 ps) | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.82% at the bump points | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
+| SLVT share | 28% of cells | lane 14.0%, spe 1.4%, the top and eight tiles 10.9% (final) | `spe_route` | 64ddbe5 |
+| channels between tiles | 12 um | 10.794 um | `spe_route` | 64ddbe5 |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_route` | 64ddbe5 |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (planned) | lane 20,418 synthesized, 21,844 routed; top 37,608 synthesized | `first_synthesis`, `lane_signoff` | a1effe4, 61557ec |
-| DRC and LVS | clean | lane clean; top not yet routed | `lane_signoff` | 61557ec |
+| cells | lane 26,000, top 16,000 (planned) | lane 21,844 routed; top 37,588 synthesized, 55,626 placed with the tree, repair and taps; 189,567 over both levels | `lane_signoff`, `spe_route` | 61557ec, 64ddbe5 |
+| DRC and LVS | clean | lane clean; spe DRC clean, 9 router violations and 3 shorts to VDD | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
+| power with the workload | 150 to 200 mW (plan) | 135.3 mW (sign-off) | `spe_route` | 64ddbe5 |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | 101ce2b |
 | mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run --only mutants` | 59731a9 |
 | line and branch coverage | 90% | spe 100% and 100% | `signoff run --only coverage` | 2defb84 |
@@ -43,29 +47,33 @@ it is placed, and its clock tree, routing and sign-off are open (see Closed and 
 ## Closed and open
 
 Closed: the specification, interface, design review and integration notes; the bit-exact model and its
-generated cases; the RTL of both levels at full size (column depth 2,048, since the first synthesis showed no
-reason to change it); the testbench with ten runs, passing `signoff run --only lock,design,bench,coverage,mutants`
-at both levels; the two-element array test; the constraints by mode for both levels, passing
-`signoff run --early` at both levels; synthesis, floorplans, scan stitching and placement of both levels; the
-lane's clock tree, routing, GDS and hand-off views (LEF, Liberty at SS and FF, netlist, SPEF); and the lane's
-whole sign-off run, `signoff run signoff/lane.toml`, which gives SIGNOFF PASS (`runs/lane_signoff.rst`).
+generated cases; the RTL of both levels at full size; the testbench with ten runs, passing
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, with coverage in CI; the two-element
+array test; the constraints by mode for both levels; both levels through routing, GDS and hand-off views
+(LEF, Liberty at SS, FF and typical written one corner a session, netlist, SPEF); the lane's whole sign-off
+run, SIGNOFF PASS; the top's whole sign-off run, recorded with every miss; flat insertion and skew within
+their limits; the four-state reset, SLVT, outline, channel, floorplan, bump source and read-to-write checks
+on the final results.
 
-Open, and listed in `signoff/pending` where the project's own checks stand:
-- The top's clock tree is built (`runs/spe_clock_tree.rst`): the tiles' clock pins are reached at 277 to
-  291 ps at SS, which puts their flops at about 472 ps, and the top's flops and SRAMs at 438 to 550 ps. The
-  repair after it does not converge on hold: it added 17,398 hold buffers and left 440 scan inputs up to
-  80 ps short at FF (setup -17.4 ps at SS), because the sequencer's clock gates drive scattered flops whose
-  leaves, grouped by count only, come late at FF. Global routing on that database was stopped unconverged.
-  The next step is to group the leaves by their spread as well, then repair, route, finish and run
-  `signoff run signoff/spe.toml`. The top has no GDS, views or sign-off run yet.
-- Flat timing of the stall and operand paths across the hierarchy at SS and FF, in both modes.
-- Clock insertion and skew measured flat over the top and the eight tiles.
-- The scan shift simulation and the other own checks on the final netlists and layouts of both levels, and a
-  `make signoff` target that runs them all.
+Open, each in `signoff/pending` with its figure:
+- Flat timing over both levels misses setup at SS by 101.8 ps on the stall paths from the core reset
+  synchronizer's output through the flag logic into the flag copies of the east tiles, and by 27.9 ps on two
+  operand bits into `u_lane_1`. Timed through the lane's views the top saw at most 26 ps, so the views are
+  optimistic on the flag inputs by some 76 ps, which is not understood yet.
+- The top misses setup by 26.0 ps at SS on 16 clock-gate enables, and 44 data pins exceed the 320 ps
+  transition at SS; neither is repaired on the routed database yet.
+- 34 pins on the long upper nets of the top's tree exceed 60 ps of clock slew at SS (sign-off's TT figure,
+  29.2 ps, passes).
+- 9 router violations: six M4 spacings at the lowest read pin of halo banks stacked without a gap, and
+  three shorts of signal nets to VDD straps at the top edge of tiles 4 and 5 (also an LVS short).
+- `equiv` and `rtl` find the eight tiles' `scan_in[0]` rewired by the top's chains, which run ahead of
+  each tile; [[inserted]] names ports only.
+- The scan flush of the top's final netlist (nine chains through the eight tiles) has not finished in
+  Icarus (see `runs/spe_route.rst`); the lane's passes.
 - The locked planned cell counts (lane 52,000, spe 32,000) are twice the requirements' figures, and the top
-  synthesizes to 37,608 cells against the 16,000 planned, because each of its 10,431 flops has only an
-  inverted output and the halo buffers' selects were not counted in the plan (`runs/first_synthesis.rst`).
-- RTL freeze is not declared yet.
+  is 37,588 cells at synthesis against the 16,000 planned (`runs/first_synthesis.rst`).
+- RTL freeze is not declared: the flat timing's stall path miss may call for an RTL change (a copy of the
+  core reset for the flag logic) unless layout closes it.
 
 ## Building and testing
 
@@ -79,7 +87,8 @@ Yosys with its built-in slang reader, Verilator, Icarus Verilog, KLayout, the OR
 | `make lane spe` | both levels through detailed placement (`build/flow/`) |
 | `make lane-final` | the lane's clock tree, routing, GDS and hand-off views |
 | `make lane-signoff` | `signoff run signoff/lane.toml` on the routed lane |
-| `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS and sign-off (the tree's repair does not converge yet) |
+| `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS, hand-off views and `signoff run signoff/spe.toml` (after the lane's) |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at both levels, the own checks on the final results (`scripts/signoff_checks.sh`: flat timing, flat insertion and skew, scan flush, four-state reset, SLVT, outline, channels, floorplan, bump sources, read-to-write depth, clock slew at SS) and each own check on its bad input (`tests/checks/run.sh`); it exits non-zero on any miss that `signoff/pending` does not list |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from fixed seeds |
 
 Every stage writes its database under `build/flow/<level>/` and reruns when the content of its inputs
