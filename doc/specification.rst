@@ -626,3 +626,12 @@ The mutant runs of sign-off catch 30 of 30 mutants over all modules and 19 of 20
 of the sequencer's valid pipeline (``register_valid_q``). The valid pipeline is clocked in every reset cycle,
 so that bit takes the cleared value of the bit before it at the second edge of any core reset. A reset of the
 minimum length holds the core in reset for four edges, and no port can show the change.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``6b9db4d``, the last change to ``rtl/``, after the first full
+pass of both levels through layout and sign-off. That pass called for no RTL change. Its worst flat path, a
+stall path from the core reset synchronizer into the far tiles' flag copies, misses through a weak long net
+into the tiles, which the layout can drive harder. A later RTL change needs a reason from a report, a review
+or a failing test, given in its commit and in the run records.

@@ -140,8 +140,21 @@ The stall paths into the tiles' flag copies miss setup at SS in the east column:
 to every control register. The west column passes by 77 to 219 ps. The paths from the flag copies to the
 clock-gate enables inside each tile have +650.8 ps. The operand paths pass except two into ``u_lane_1``
 (``lane_c0[23]`` -27.9 ps, ``lane_c0[10]`` -13.5 ps). Hold is met everywhere, by 1.0 ps at worst at FF.
-Timed through the lane's views, the top read at most 26 ps of setup missing, so the views are optimistic
-on the flag inputs by some 76 ps; that is not understood yet.
+Timed through the lane's views, the top read at most 26 ps of setup missing. The worst path, read flat in
+``sta`` with every SPEF::
+
+     126.9   528.5 -> 655.3  core_reset_n$_DFF_P_/QN (SDFHx1), 5 loads
+     284.9   -> 940.3        three reset buffers (place11905, place11904, place11903)
+     133.5   -> 1073.8       _52266_ (NOR2x2), place7486 (BUFx6f, 71.6 fF, 4 tiles)
+     453.2   -> 1527.1       u_lane_7/hold1623 (BUFx2), the tile's first cell, behind the long net
+      71.9   -> 1599.0       u_lane_7/input71, hold1624, flags[2] D
+    capture u_lane_7/flags[2] at 1540.9 ps, setup -19.6, uncertainty -33.0: slack -101.8 ps
+
+One buffer drives the flag net of four tiles over 71.6 fF, and the slew it brings to each tile makes the
+tile's first cell take 453 ps. The lane's views give setup and hold at their inputs as scalars (``flag_next[2]``
+setup -54.5 ps at SS), taken with a sharp input slew, so the top's timing through them cannot see the slow
+edge. The fix is in the layout: a driver for each tile's flag inputs beside its pins, or a transition limit
+on the tiles' inputs in the top's constraints so that repair buffers these nets. No RTL change is called for.
 
 .. list-table:: Flat insertion from the ``clk`` pin to every flop and SRAM, the tiles' flops included
    :header-rows: 1

@@ -46,6 +46,10 @@ Top figures below come from that run and that commit.
 
 ## Closed and open
 
+RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. The first full
+pass through layout and sign-off called for no RTL change (`runs/spe_route.rst`). A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Closed: the specification, interface, design review and integration notes; the bit-exact model and its
 generated cases; the RTL of both levels at full size; the testbench with ten runs, passing
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, with coverage in CI; the two-element
@@ -57,9 +61,10 @@ on the final results.
 
 Open, each in `signoff/pending` with its figure:
 - Flat timing over both levels misses setup at SS by 101.8 ps on the stall paths from the core reset
-  synchronizer's output through the flag logic into the flag copies of the east tiles, and by 27.9 ps on two
-  operand bits into `u_lane_1`. Timed through the lane's views the top saw at most 26 ps, so the views are
-  optimistic on the flag inputs by some 76 ps, which is not understood yet.
+  synchronizer's output into the flag copies of the east tiles, and by 27.9 ps on two operand bits into
+  `u_lane_1`. One buffer drives the flag net of four tiles, and its slow edge makes each tile's first cell
+  take up to 453 ps, which the lane's scalar input constraints do not show to the top (timed through the
+  views, the top saw at most 26 ps). The fix is a driver for each tile's flag inputs, in the layout.
 - The top misses setup by 26.0 ps at SS on 16 clock-gate enables, and 44 data pins exceed the 320 ps
   transition at SS; neither is repaired on the routed database yet.
 - 34 pins on the long upper nets of the top's tree exceed 60 ps of clock slew at SS (sign-off's TT figure,
@@ -72,8 +77,6 @@ Open, each in `signoff/pending` with its figure:
   Icarus (see `runs/spe_route.rst`); the lane's passes.
 - The locked planned cell counts (lane 52,000, spe 32,000) are twice the requirements' figures, and the top
   is 37,588 cells at synthesis against the 16,000 planned (`runs/first_synthesis.rst`).
-- RTL freeze is not declared: the flat timing's stall path miss may call for an RTL change (a copy of the
-  core reset for the flag logic) unless layout closes it.
 
 ## Building and testing
 
