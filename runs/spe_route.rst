@@ -231,5 +231,7 @@ Own checks on the final results
 63.6 at FF), the four-state reset check passes on the final top netlist with the lane's (627 checks, no
 miss), the SLVT share is 14.0% in the lane, 1.4% in the top and 10.9% over the top and eight tiles, the
 outline's aspect is 1.127, the widest channel between tiles 10.794 um, the tile's floorplan utilization
-58.0%, and the lane's final netlist passes the scan flush. Flat timing misses as above, and the top's tree
+58.0%, and the scan flush passes on both levels' final netlists: the top's chains 0 to 7 hold 3,301 flops
+each (1,294 of the top's and a tile's 2,007), chain 8 holds 79, and all 26,487 flops of the netlist are on
+them, with 64 pattern bits intact in each (19 minutes in Icarus). Flat timing misses as above, and the top's tree
 has 34 pins over 60 ps at SS in its own final report.

@@ -56,7 +56,8 @@ generated cases; the RTL of both levels at full size; the testbench with ten run
 array test; the constraints by mode for both levels; both levels through routing, GDS and hand-off views
 (LEF, Liberty at SS, FF and typical written one corner a session, netlist, SPEF); the lane's whole sign-off
 run, SIGNOFF PASS; the top's whole sign-off run, recorded with every miss; flat insertion and skew within
-their limits; the four-state reset, SLVT, outline, channel, floorplan, bump source and read-to-write checks
+their limits; the scan flush of both levels' final netlists (the top's nine chains hold all 26,487 flops of
+the top and its tiles); the four-state reset, SLVT, outline, channel, floorplan, bump source and read-to-write checks
 on the final results.
 
 Open, each in `signoff/pending` with its figure:
@@ -73,8 +74,6 @@ Open, each in `signoff/pending` with its figure:
   three shorts of signal nets to VDD straps at the top edge of tiles 4 and 5 (also an LVS short).
 - `equiv` and `rtl` find the eight tiles' `scan_in[0]` rewired by the top's chains, which run ahead of
   each tile; [[inserted]] names ports only.
-- The scan flush of the top's final netlist (nine chains through the eight tiles) has not finished in
-  Icarus (see `runs/spe_route.rst`); the lane's passes.
 - The locked planned cell counts (lane 52,000, spe 32,000) are twice the requirements' figures, and the top
   is 37,588 cells at synthesis against the 16,000 planned (`runs/first_synthesis.rst`).
 
