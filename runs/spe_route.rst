@@ -224,6 +224,11 @@ power, macros and levels passed. The misses, each listed in ``signoff/pending``:
 - ``slack``: -26.0 ps at SS on 16 clock-gate enable endpoints.
 - ``electrical``: 44 data pins over the 320 ps transition at SS, worst 368.7 ps.
 
+With the crossings entry gone and the remaining misses listed, a second whole run on the same database
+(``-j 6``, 28 minutes) read::
+
+    SIGNOFF OPEN spe (not signed off): 24 passed; open: equiv, rtl, routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks on the final results
 -------------------------------
 
@@ -235,3 +240,24 @@ outline's aspect is 1.127, the widest channel between tiles 10.794 um, the tile'
 each (1,294 of the top's and a tile's 2,007), chain 8 holds 79, and all 26,487 flops of the netlist are on
 them, with 64 pattern bits intact in each (19 minutes in Icarus). Flat timing misses as above, and the top's tree
 has 34 pins over 60 ps at SS in its own final report.
+
+The runner's summary of its whole run (``build/signoff_checks/summary.txt``), with the read-to-write line of
+a run of its own, since the second sign-off run emptied the report that the first read::
+
+    PASS  slvt              both  lane 14.0%, top 1.4%, top and eight lanes 10.9% (limit 28%)
+    PASS  outline           spe   273.294 x 308.070 um, aspect 1.127
+    PASS  outline           lane  utilization 57.98%, within 57.0 to 59.0%
+    PASS  floorplan         lane  starting utilization 58.0%
+    PASS  floorplan         spe   aspect 1.13, halo channel 32.0 x 187.2 um, 49% of its rows used
+    PASS  channels          spe   widest channel 10.794 um, limit 12 um
+    PASS  bump-sources      spe   144 points a rail, equal to the database
+    PASS  read-to-write     lane  depth 21 cycles (bound 24) in all 7 bench runs
+    PASS  read-to-write     spe   depth 21 cycles (bound 24) in all 10 bench runs
+    PASS  four-state-final  spe   627 checks, 0 misses
+    PASS  insertion-flat    spe   SS 445.8 to 525.2 ps, skew 79.5 ps; FF 276.2 to 339.8 ps, skew 63.6 ps
+    PASS  scan-shift-final  lane  4 of 4 chains intact, 2,007 flops
+    PASS  scan-shift-final  spe   9 of 9 chains intact, 26,487 flops
+    PASS  array-ring        rtl   5 passed, 0 failed
+    OPEN  flat-timing       spe   func SS setup -101.8 ps, 23 endpoints; hold and shift met
+    PASS  clock-slew        lane  worst 48.3 ps at SS
+    OPEN  clock-slew        spe   34 pins over 60 ps at SS, worst 149.2 ps
