@@ -108,5 +108,12 @@ expect_failure flat_timing_spef 'drivers without parasitics: [0-9]+, first u_lan
 expect_failure flat_timing '^hold: worst -[0-9.]+ ps, [1-9][0-9]* failing endpoints' "${flat[@]}" \
   NETLISTS="$lane_final/lane.v $bad/spe.v" SPEF="u_lane_*=$lane_final/lane_slow.spef" sta -no_init -exit scripts/flat_timing.tcl
 
+# clock slew: the lane's final report with three pins over 60 ps, and no pending list
+mkdir -p "$bad/slew/lane" "$bad/slew/spe"
+sed 's/^clock_slew_misses .*/clock_slew_misses 3/' "$lane_final/../6_final.rpt" > "$bad/slew/lane/6_final.rpt"
+cp "$bad/slew/lane/6_final.rpt" "$bad/slew/spe/6_final.rpt"
+expect_failure clock_slew 'FAIL +clock-slew +lane +3 pins over 60 ps' \
+  env FLOW_OUT="$bad/slew" CHECKS_OUT="$bad/signoff_checks_slew" PENDING=/dev/null scripts/signoff_checks.sh clock-slew
+
 echo "$survivors checks did not fail on their bad input"
 exit $((survivors > 0))
