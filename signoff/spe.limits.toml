@@ -66,3 +66,8 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 2.0 }
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 280
+
+# outline at RTL freeze: 273.3 x 308.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 85000
