@@ -120,3 +120,7 @@ signoff: lane-final spe-final lane-signoff spe-signoff
 	tests/checks/run.sh $(OUT)/lane/3_place.odb $(OUT)/lane/2_floorplan.odb
 
 include flow/backend.mk
+
+# the two results and the hand-off views
+-include tests/results.mk
+-include flow/handoff.mk
