@@ -114,9 +114,6 @@ area leaves out taps, fill, SRAMs and tiles.
      - 54
      - 0 (placement)
      - 6,461.3
-
-Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
-gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).
    * - ``placement_3``
      - spe
      - detailed placement
@@ -261,3 +258,6 @@ gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages 
      -
      - 9 (router), 0 (DRC)
      - 8,244.9
+
+Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
+gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).
