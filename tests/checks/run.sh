@@ -43,8 +43,8 @@ sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$bad/lane.v" > "$bad/lane_slvt.v"
 expect_failure slvt 'over the limit' python3 scripts/check_slvt.py "$bad/lane_slvt.v"
 
 # channels and outline: 15 and 13 um channels in a die of aspect 1.42
-expect_failure channels 'outside 0 to 12 um' openroad -python -exit scripts/check_channels.py tests/checks/spe_wide.def "$tech" tests/checks/lane_box.lef
-expect_failure outline_top 'aspect within 1.0 to 1.3: no' openroad -python -exit scripts/check_outline.py tests/checks/spe_wide.def "$tech" tests/checks/lane_box.lef
+expect_failure channels 'outside 0 to 12 um' openroad -python -exit scripts/check_channels.py tests/cases/checks/spe_wide.def "$tech" tests/cases/checks/lane_box.lef
+expect_failure outline_top 'aspect within 1.0 to 1.3: no' openroad -python -exit scripts/check_outline.py tests/cases/checks/spe_wide.def "$tech" tests/cases/checks/lane_box.lef
 
 # outline: a lane floorplan with every tenth cell removed
 cat > "$bad/thin_floorplan.tcl" << EOF
