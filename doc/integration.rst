@@ -3,9 +3,124 @@ Pearlite-SPE Integration Notes
 ==============================
 
 Pearlite-SPE is placed beside a fabric router that abuts its west edge, and the wafer repeats the pair. The
-element exchanges halos with its four neighbours in x and y through the fabric and returns its results to
-the router, and the host drives it through the register port. Its ports and registers are specified in the
+element exchanges halos with its four neighbours in x and y through the fabric, returns its results to the
+router and is driven by a host through the register port. Its ports and registers are specified in the
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
+
+The top is not yet signed off. Figures below name the run and the layout commit that produced them, and
+the figures of the run ``spe_route`` (layout commit 64ddbe5) will be replaced by those of the closed
+layout.
+
+
+Pins
+====
+
+The outline is 273.294 x 308.070 um. Every signal pin of the top is on the west or the south edge, and the
+north and east edges carry none. The table gives the pin map of the abstract written by the run
+``spe_route``, with positions in um from the south-west corner of the die. The floorplan places each link's
+pins beside its two halo banks, so a change of bank spacing moves a group along the edge but keeps the
+edge, the layers and the order. The LEF of the hand-off is the reference for every position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 8 14 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position (um)
+   * - west
+     - xm link (``halo_xm_*``)
+     - 258
+     - M4 and M6
+     - y 183.4 to 208.0
+   * - west
+     - xp link (``halo_xp_*``)
+     - 258
+     - M4 and M6
+     - y 136.7 to 161.2
+   * - west
+     - ym link (``halo_ym_*``)
+     - 258
+     - M4 and M6
+     - y 89.9 to 114.5
+   * - west
+     - yp link (``halo_yp_*``)
+     - 258
+     - M4 and M6
+     - y 43.0 to 67.6
+   * - west
+     - output port (``out_*``)
+     - 258
+     - M4 and M6
+     - y 4.1 to 28.7
+   * - south
+     - register port and its clock and reset (``reg_*``)
+     - 77
+     - M5
+     - x 44.9 to 61.1
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - x 109.8 to 110.0
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - M5
+     - x 151.4 to 155.4
+
+The west edge carries 1,290 signal pins (5 x 258). Each group spreads over one span on two layers, from
+south to north. On M4, at every fourth track, run ready, then ``data[0]`` and every even data bit upward,
+and on M6, at every third track, valid, then ``data[1]`` and every odd data bit. The
+register port runs from west to east as ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+``reg_wdata``, ``reg_ack`` and ``reg_rdata``. The scan pins run from west to east as ``scan_en``,
+``scan_in[0]`` to ``scan_in[8]`` and ``scan_out[0]`` to ``scan_out[8]``, under the west tile column. South
+pins skip the tracks of the M5 power straps.
+
+The lane tile is 71.82 x 68.31 um. Its 326 functional pins are on M4 along its west face, toward the feeder
+strip, from south to north in the order ``c0``, ``u``, ``c1``, ``zp``, ``zm``, ``clk``, ``flag_next``,
+``yp``, ``ym``, ``xp``, ``xm`` and ``result``. Its scan pins are on M5 on its south edge near the west
+corner, and its supply pins are on M5.
+
+
+Clock
+=====
+
+``clk`` and ``reg_clk`` enter at the south edge and are asynchronous to each other. The insertion delay from
+the ``clk`` pin to every flop and SRAM clock pin of the element, the tiles' flops included, is at most
+595 ps, and the skew over the whole element is within 100 ps. The cap is the figure to plan the wafer's
+clock with. The element's measured insertion, over all 26,420 clock pins of the flat design with extracted
+parasitics, is given below.
+
+.. list-table:: Flat insertion and skew, run ``spe_route``, layout commit 64ddbe5 (to be updated on the closed layout)
+   :header-rows: 1
+   :widths: 10 22 12 12 22
+
+   * - Corner
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Sign-off's mean arrival of ``clk`` (ps)
+   * - SS
+     - 445.8 to 525.2
+     - 484.4
+     - 79.5
+     - 499.0
+   * - FF
+     - 276.2 to 339.8
+     - 305.3
+     - 63.6
+     - 310.0
+
+The port budgets of the Interface, section Port timing, count from the mean clock arrival at the element's
+port registers. The router's registers that drive and take the halo links and the output port must be
+clocked at that same mean arrival, that is, the router's insertion to those registers must equal the
+element's mean insertion at each corner, with the router's own skew inside its share of the budget. An
+offset between the two adds to the delay of one direction and takes it from the other. ``reg_clk`` has its
+own tree in the south strip. The register port's budgets of 2.5 ns each way count from its mean arrival,
+which no run has recorded on its own.
 
 
 Array contract
@@ -14,78 +129,187 @@ Array contract
 The array must provide the following for the elements to run without loss or deadlock.
 
 Fabric depth
-   The fabric holds at least 125 beats on each link and direction between two elements, besides the
-   elements' own buffers, as derived in the Specification, section Fabric buffering. With less, two
-   neighbours can stop at a sweep boundary, each waiting for the other.
+------------
+
+The fabric must hold at least 125 beats on each link and in each direction between two elements, besides
+the elements' own buffers. The figure comes from the final queue depths of the RTL.
+
+Two neighbours that run in step have all 256 result beats of a sweep in flight at once. The sender's last
+beat of sweep k leaves at cycle 276 of that sweep, and the receiver's sweep k + 1 reads its first halo only
+after its own drain, at cycle 277. SEND before sweep 1 has the same peak. The 256 beats must then be held by
+the sender's result queue, the fabric and the receiver's halo buffer together. The receiver's halo buffer
+holds 131 beats of a link (two 64-word banks, two staging entries and the link register), and its ready
+falls only when all 131 are held. The sender's result queue has four entries, but its pipeline advances
+only once the queue has come down to at most two beats (the room flag of the Specification, section Result
+queue depth), and it must advance both to push the last beats of the sweep and to start the next one. All but two of the 256 beats must therefore leave the
+sender, and the fabric must hold
+
+    256 - 131 - 2 = 123 beats.
+
+The 125 beats of the contract leave a margin of two beats. Counting all four queue entries would give
+256 - 131 - 4 = 121 beats, which is not enough, because a stopped queue holds three or four beats and its
+room flag stays clear above two.
+
+.. list-table:: Two-element ring test at each fabric depth, seeds 1, 2 and 3, RTL of commit 6b9db4d, run at commit c990603
+   :header-rows: 1
+   :widths: 14 50
+
+   * - Depth (beats)
+     - Outcome
+   * - 125, 124, 123
+     - Both problems complete, every beat equal to the model's.
+   * - 122, 121
+     - Deadlock after SEND, with 253 or 252 of each element's 256 beats delivered and the rest in its
+       result queue.
+   * - 120
+     - Deadlock in SEND, with 251 beats delivered.
 
 Links without a neighbour
-   On each link that has no neighbour, the fabric sends the beats that a neighbour would send, 256 for
-   each SEND and 256 for each sweep, in the word layout of the Specification, section Data layout. Their
-   points stand for the grid beyond the edge. Without them, an edge element waits for ever in its first
-   sweep.
+-------------------------
+
+On each link that has no neighbour, the fabric must send the beats that a neighbour would send, 256 for
+each SEND and 256 for each sweep, in the word layout of the Specification, section Data layout. A problem
+of n sweeps therefore takes (n + 1) x 256 boundary beats on such a link, the last 256 of them taken by
+DISCARD. Beat w carries the grid's boundary values beside the points of word w. Without these beats, an
+edge element waits in its first sweep for ever.
+
+The router must take every beat of the output port whether or not each direction has a neighbour. While
+the result queue holds more than two beats, the element's pipeline holds, whatever command runs.
 
 Column data
-   For LOAD, the fabric delivers each element's column on its xm link as 256 beats in word order.
+-----------
+
+For LOAD, the fabric delivers each element's column on its xm link as 256 beats in word order.
 
 Command order
-   A problem runs on all elements of the array in these steps:
+-------------
 
-   1. All elements run LOAD. For each problem after the first, the column data is sent only after all
-      elements have finished the previous problem's DISCARD.
-   2. Once all elements have finished LOAD, they run SEND. No halo beat is then on a link while an element
-      loads.
-   3. All elements run RUN with the same total number of sweeps, in one RUN command or several.
-   4. Each element runs DISCARD after its last RUN, to take the neighbours' last results from its links.
+The host runs a problem on all elements of the array in these steps. The command names and codes are
+those of the Interface, section Register map.
 
-   An element has finished a command when ``STATUS`` shows it idle. The parameters of a sweep (bounds,
-   coefficients, ``COEF_LEN``) and ``SWEEPS`` are written before the command that uses them.
+1. Every element runs LOAD and reports it done. Before the first problem nothing else is on any link. For
+   a later problem, the column data is sent only after every element has finished the previous problem's
+   DISCARD, so the xm link carries nothing but the column while an element loads.
+2. Once every element has finished LOAD, every element runs SEND. No halo beat is then on a link while an
+   element loads.
+3. Every element runs RUN with the same total number of sweeps, in one RUN command or several.
+4. Every element runs DISCARD after its last RUN, to take the neighbours' last results (or the last boundary
+   beats) from its links.
 
-
-Clock and reset
-===============
-
-``clk`` and ``reg_clk`` enter at the south edge and are asynchronous to each other. The cap on the clock
-insertion delay, which matches the element to the router and the neighbours, and the skew limit are given in
-the Specification, section Clocking. The port budgets count from the mean clock arrival (Interface, section
-Port timing).
-
-``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized inside, and their minimum lengths
-are given in the Specification, section Resets. From power-up until the element's core reset has taken
-effect, two rising edges of ``clk`` after ``rst_n`` falls, ``halo_<n>_ready`` and ``out_valid`` come from
-the power-up state of their flops and can be high. The router must ignore the element's ports until then.
-In the same way the host ignores ``reg_ack`` until two rising edges of ``reg_clk`` after ``reg_rst_n``
-falls. A core reset alone loses the beats that the element holds and
-abandons its command, so a problem in progress cannot continue on that element. A register reset alone leaves
-the computation running. In ``shift`` both clocks run at 10 ns with ``scan_en`` high, and the nine chains
-are reached through ``scan_in`` and ``scan_out``.
+An element has finished a command when ``STATUS`` shows it idle. At that point up to four beats of SEND or
+of the last sweep can still wait in the result queue, and the next command holds until the router has
+taken all but two of them. The bounds, the coefficients, ``COEF_LEN`` and ``SWEEPS`` are written before
+the command that uses them. A write to ``COMMAND`` while the element is busy is ignored, so the host reads
+``STATUS`` before each command.
 
 
-Pins
-====
+Resets
+======
 
-The four halo links and the output port use 1,290 signal pins on M4 and M6 along the west edge, where the
-router abuts. The clocks, resets, register port and scan ports are on the south edge. The LEF abstract gives
-every pin's position and layer.
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized inside, each by two flops of its
+own clock. Each must stay low for at least 4 cycles of its own clock. The internal reset is asserted one
+edge after the first edge that samples the pin low, and the length covers both synchronizer stages, the
+edge at which the control registers reset, and a spare cycle for a pin change that the first edge misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 60
+
+   * - Reset
+     - Minimum
+     - What it clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - The register map returns to its reset values. The sequencer becomes idle with sweep number 1 and
+       coefficient index 0, and a command in progress is abandoned. The halo buffers and the result queue
+       become empty and the beats in them are lost. The stall flags clear and every tile holds. The SRAM
+       contents are kept. The register side of the register port keeps its request, and the core serves
+       register requests again from the 18th rising edge of ``clk`` after ``rst_n`` rises.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - The register side of the register port drops its request and lowers ``reg_ack``. The register map
+       and all core state keep their values, and a computation in progress continues.
+
+From power-up until the core reset has taken effect, two rising edges of ``clk`` after ``rst_n`` falls,
+``halo_<n>_ready`` and ``out_valid`` come from the power-up state of their flops and can be high, so the
+router ignores the element's ports until then. The host likewise ignores ``reg_ack`` until two rising edges
+of ``reg_clk`` after ``reg_rst_n`` falls. A core reset alone loses the beats that the element holds, so a
+problem in progress cannot continue on that element and the array restarts the problem. The outcome of a
+register request that a reset meets is given in the Interface, section Resets at the ports. In ``shift``
+both clocks run at 10 ns with ``scan_en`` high, and the nine chains are reached through ``scan_in`` and
+``scan_out``.
 
 
-Power feed
-==========
+Power feed and IR drop
+======================
 
 The element is designed on the assumption that wafer integration feeds each rail from above through bumps
-on a 50 um grid with 16 um pads. Sign-off takes the M9 points under each pad as the supply sources, so the
-element's static drop is analysed from those points. This assumption is to be confirmed by wafer
-integration. The power estimate and the grid are given in the Specification, section Power.
+on a 50 um grid with 16 um pads, VDD and VSS alternating, and this assumption is to be confirmed by wafer
+integration. The top's M8 and M9 straps lie on a 6.25 um pitch so that every pad covers two straps of its
+rail. Sign-off's ``power.sources`` names the M9 points under each pad, four along each strap that the pad
+covers, which gives 6 x 6 pads (18 of each rail) and 144 points a rail on the current outline. The points
+are generated from the top's database by ``scripts/bump_sources.py``, which also compares a configuration
+with the database.
+
+The static drop is limited to 3% on each rail. Because the drops of the two levels add, the limit is
+shared as 2.2% in the top, from the bumps to the tiles' M5 pins and the cells of the top, and 0.8% inside a
+tile, from its M5 pins to its cells.
+
+.. list-table:: Static IR drop with the workload's activity
+   :header-rows: 1
+   :widths: 10 14 22 18 16
+
+   * - Level
+     - Limit
+     - Measured
+     - Fed at
+     - Run, commit
+   * - ``spe``
+     - 2.2%
+     - 1.82% (12.7 mV)
+     - the bump points
+     - ``spe_route``, 64ddbe5
+   * - ``lane``
+     - 0.8%
+     - 0.21% (1.45 mV)
+     - its M5 supply pins
+     - ``lane_reroute`` sign-off, 61557ec
+
+The element draws 135.3 mW with the workload's activity in the run ``spe_route``, against the plan's
+estimate of 150 to 200 mW. That figure counts the SRAMs at the 3 mW and 2 mW per macro of the requirements
+and is an estimate.
+
+
+SRAM views
+==========
+
+The twelve SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have typical timing views only. Sign-off
+derates their cell delays by 10% each way (0.90 early and 1.10 late, twice the 5% of the other cells), and
+the design budgets their access at SS at 1.35 times the typical 218 ps, about 295 ps, which is the ratio of
+a kit buffer's SS and TT delays. Every timing figure of the top and every arc of the top's Liberty views
+that passes through an SRAM rests on these views and is an estimate.
+
+
+Tile inputs
+===========
+
+Each input of the lane tile carries a ``max_transition`` of 100 ps in the lane's Liberty views. The lane is
+closed with input transitions of 10 to 100 ps, setup at the slowest edge and hold at the fastest, and the
+top's flow repairs every net into a tile to that limit. Before this limit the lane was timed with a
+driving cell at every input, and a flag net that one buffer drove into four tiles reached a tile's first
+cell with an edge slow enough to cost it 453 ps, which the views could not show to the top (run
+``spe_route``, commit 64ddbe5). No routed run with the new limit is recorded yet.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from a clean checkout with the installed tools. None of them is kept in
-the repository.
+``make handoff`` builds the views below from a clean checkout with the installed tools and writes them to
+``build/handoff/``, with a manifest that lists every file. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 20 44
+   :widths: 16 18 18 44
 
    * - View
      - ``lane``
@@ -99,20 +323,21 @@ the repository.
      - yes
      - yes
      - Outline, pins and obstructions.
+   * - Netlist
+     - yes
+     - yes
+     - The final netlist with the scan chains stitched.
    * - Liberty
      - SS and FF
      - SS and FF
      - Timing models at the corners of the Specification, section Clocks, modes and corners. Arcs through
-       the SRAMs rest on their typical views with the 10% derate and are estimates.
-   * - Netlist
-     - yes
-     - yes
-     - The final netlist, scan chains in.
+       the SRAMs rest on their typical views with the 10% derate and are estimates. The lane's inputs carry
+       their 100 ps ``max_transition``.
    * - SPEF
-     - yes
-     - yes
+     - SS and FF
+     - SS and FF
      - Extracted parasitics of the final layout.
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
-     - The constraints of each mode, with the port budgets of the Interface.
+     - The constraints of each mode, with the port budgets of the Interface, section Port timing.
