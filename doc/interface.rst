@@ -118,7 +118,8 @@ Ports of spe
      - Scan chain outputs.
 
 Before the chains are stitched, ``spe`` wires the four chains of tile k in series from ``scan_in[k]`` to
-``scan_out[k]``, and ties ``scan_out[8]`` low.
+``scan_out[k]``, and ties ``scan_out[8]`` low. The layout adds the top's own flops behind each tile's
+chains and the ``reg_clk`` flops on chain 8 (Pearlite-SPE Specification, section Scan and clock gating).
 
 
 Port timing
@@ -151,6 +152,10 @@ port.
      - ``shift``
      - 40% of the period
      - 40% of the period
+   * - ``rst_n``, ``reg_rst_n``
+     - both
+     - asynchronous, at most 1.111 ns to the synchronizer
+     -
 
 Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output loads 4 fF.
 
@@ -161,8 +166,8 @@ Halo links
 A beat transfers at a rising edge of ``clk`` at which ``halo_<n>_valid`` and ``halo_<n>_ready`` are both
 high. Once the sender raises valid, it keeps valid high and the data unchanged until the beat transfers.
 ``halo_<n>_ready`` does not depend on ``halo_<n>_valid`` in the same cycle, and a beat that is accepted
-always has a place. While nothing reads a link, it accepts beats until it holds 131. Ready may also fall
-before that, while beats wait for their bank.
+always has a place. Ready is low exactly in the cycles in which the link's buffer holds 131 beats, so while
+nothing reads a link it accepts 131 beats.
 
 The element takes the beats of each link in order, and drops or repeats none. LOAD takes the next 256 beats
 of the xm link, each sweep of RUN takes the next 256 beats of each link, DISCARD takes the next 256 beats
@@ -188,8 +193,7 @@ Every access is a four-phase handshake on ``reg_clk``:
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and keeps all four stable
    until it sees ``reg_ack`` high.
 2. The element performs the access in the ``clk`` domain at one edge and raises ``reg_ack``. For a
-   read, ``reg_rdata`` holds the value read while ``reg_ack`` is high. After a write its value has no
-   meaning.
+   read, ``reg_rdata`` holds the value read while ``reg_ack`` is high. After a write it is 0.
 3. The host lowers ``reg_req``.
 4. The element lowers ``reg_ack``. The host raises its next ``reg_req`` only after it sees ``reg_ack`` low.
 
@@ -259,33 +263,68 @@ coefficient index are given in the Pearlite-SPE Specification, section Commands.
 Requests that meet
 ==================
 
+The table gives the outcome wherever two requests can meet on one register or resource. Where the order is
+free, it says so.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 56
 
    * - Case
      - Outcome
-   * - A halo bank read and a link write to one bank in one cycle
-     - The read wins and the write waits in staging. The link sees only its ready, which stays low while a
-       further beat would have no sure place.
-   * - A write to ``C0_i``, ``C1_i``, ``BOUND_LO``, ``BOUND_HI`` or ``COEF_LEN`` during a sweep
-     - The sweep keeps the values it latched at its start edge, and the write takes effect from the first
+   * - A write to ``COMMAND`` while a command is busy, for example LOAD while a sweep runs
+     - Ignored, and the running command goes on unchanged. The sequencer sees the write at the edge after
+       the one that performs it, and accepts it there only if busy is low after the performing edge. A
+       write performed at the edge at which busy falls is therefore accepted, and one performed at the
+       edge before it is ignored.
+   * - A write to ``COMMAND`` with bits 2:0 other than 1 to 4
+     - Ignored, and ``STATUS`` is unchanged.
+   * - A read of ``STATUS`` after a ``COMMAND`` write
+     - The command is accepted at the edge after the one that performs the write, before the write's
+       handshake ends, so the next request sees the command busy or already done. A RUN with ``SWEEPS`` =
+       0 is done two edges after the write.
+   * - A write to ``C0_i``, ``C1_i``, ``BOUND_LO``, ``BOUND_HI`` or ``COEF_LEN`` during a command
+     - A sweep keeps the values it latched at its start edge, and the write takes effect from the first
        sweep that starts after the edge that performs it. A write performed at a sweep's start edge is not
-       seen by that sweep. A write acknowledged while the element is idle is used by the next sweep.
+       seen by that sweep. A write performed while no sweep runs is used by the next sweep.
    * - A write to ``SWEEPS`` while RUN is busy
      - The RUN in progress keeps the count it took when it was accepted, and the next RUN uses the new one.
-   * - A write to ``COMMAND`` while busy
-     - Ignored. A write is accepted only if busy was low in the cycle before the edge that performs it, so a
-       write at the edge at which busy falls is ignored too.
-   * - A write to ``COMMAND`` with bits 2:0 other than 1 to 4
-     - Ignored.
    * - A write to ``COEF_LEN`` with bits 4:0 outside 1 to 16
      - Ignored, and ``COEF_LEN`` keeps its value.
+   * - A halo bank read and a link beat due for the same bank in one cycle
+     - The read wins, and the beat waits in the link register or the staging until a cycle in which its
+       bank is not read. Two waiting beats for different banks are written in one cycle. The link does not
+       see the conflict, because its ready depends only on the number of beats held.
    * - Beats on a link that no running command reads
-     - They wait in the link's buffer, in order, for the next command that reads the link.
+     - They wait in the link's buffer, in order, for the next command that reads the link. Ready falls
+       when the link holds 131 beats.
+   * - Beats on the xm link while LOAD runs
+     - LOAD takes the next 256 beats of the link as the column, whatever their source. The host keeps
+       other beats off the link until LOAD is done (Pearlite-SPE Integration Notes, section Command
+       order).
+   * - DISCARD with fewer than 256 beats waiting on a link
+     - DISCARD waits for the missing beats and stays busy until its last halo read.
+   * - Output backpressure while a sweep drains
+     - The whole pipeline holds while the result queue holds more than two beats, and the drain holds
+       with it, so no point is lost and the read-to-write bound, which counts advancing cycles, still
+       holds. The next sweep's first plane read waits for the last plane write of the sweep. The links
+       keep accepting the next sweep's beats until each holds 131.
+   * - Output backpressure during SEND
+     - SEND's plane reads hold with the pipeline, and SEND stays busy until its last beat is in the result
+       queue.
+   * - LOAD or DISCARD while the result queue holds beats of an earlier command
+     - These commands push nothing, but they hold with the pipeline while the queue holds more than two
+       beats, and go on as the router takes beats.
+   * - A plane read and a plane write
+     - They never meet on one plane (Pearlite-SPE Specification, section Commands). SEND after RUN reads
+       the plane that the last sweep wrote.
+   * - A register reset during a command
+     - The command goes on, and the register map keeps its values. A register request in progress is
+       dropped (section Resets at the ports).
+   * - A core reset during a register request, a link transfer or an output offer
+     - See section Resets at the ports.
 
-Plane reads and writes never meet on one plane (Pearlite-SPE Specification, section Commands), and no other
-request at the ports shares an address or a resource.
+No other request at the ports shares an address or a resource.
 
 
 Resets at the ports
@@ -415,5 +454,6 @@ rules of the Pearlite-SPE Specification, section Arithmetic, and held until the 
 
 The lane has no reset port. The top drives ``flag_next`` to 0 during core reset, so the lane's flags clear at
 the first edge of the reset and the lane holds. Before the chains are stitched, the RTL ties ``scan_out`` low
-and leaves ``scan_in`` unread. The budgets of the lane's ports are derived in the Pearlite-SPE
-Specification, section Lane boundary budgets.
+and leaves ``scan_in`` unread. The budgets of the lane's ports, and the input transition of 10 to
+100 ps that every input is closed for, are derived in the Pearlite-SPE Specification, section Lane boundary
+budgets.
