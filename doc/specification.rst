@@ -24,7 +24,7 @@ Levels and names
 
    * - Module
      - Contents
-     - Planned cells
+     - Estimated cells
      - Signal layers
    * - ``lane``
      - One lane tile, hardened once and placed eight times (``u_lane_0`` to ``u_lane_7``). The six adders,
@@ -38,11 +38,36 @@ Levels and names
      - 16,000
      - M1 to M7
 
-Lane i computes point i of each word. The first synthesis gave 20,418 cells for the lane and 37,608 for the
-top. The top's 10,431 flops matched its register inventory of about 10,000, but each ASAP7 flop has only an
-inverted output, so about 7,200 inverters come with them, and the halo buffers' selects had not been counted
-in the plan (see the run record of the first synthesis). SLVT cells are at most
-28% of the placed cells, and LVT cells are unrestricted.
+Lane i computes point i of each word. SLVT cells are at most 28% of the placed cells, and LVT cells are
+unrestricted.
+
+The cell counts of the table are the requirements' estimates. The limits locked for sign-off, 52,000 cells
+for the lane and 32,000 for the top, are a ceiling at twice each estimate, because synthesis settings alone
+move a count by half. The measured counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 28 28
+
+   * - Level
+     - Estimate
+     - First synthesis (run ``first_synthesis``)
+     - Final layout
+   * - ``lane``
+     - 26,000
+     - 20,418
+     - 21,844 (``lane_reroute``, commit 61557ec)
+   * - ``spe``
+     - 16,000
+     - 37,588 of its own, 37,608 with the tiles and SRAMs
+     - 55,626 with the clock tree, repair buffers and taps (``spe_route``, commit 64ddbe5)
+
+The lane is under its estimate. The top is larger for three reasons. Its 10,431 flops matched the register
+inventory of about 10,000, but each ASAP7 flop has only an inverted output, so a register that feeds
+another register or a port directly takes an inverter (7,188 at the first synthesis). The halo buffers'
+selects had not been counted in the estimate. The clock tree's delay buffers (3,869) and the hold buffers
+(4,286 after the tree and 410 after global routing) come on top of the synthesized netlist (run
+``spe_route``).
 
 
 Clocks, modes and corners
@@ -306,7 +331,9 @@ Edges in the table are advancing edges, counted from edge 0 at which the plane s
    * - 21
      - Word w is written into the other plane and pushed into the result queue.
 
-The planned depth is 21 cycles, and three are spare for placement. A stalled plane read repeats the read
+The planned depth is 21 cycles, and three are spare for placement. An RTL assertion measures it in every
+bench run, and it read 21 in all ten runs of the top and all seven of the lane in the own checks of the run
+``spe_route``. A stalled plane read repeats the read
 with its address held. A point captured by a tile input register at advancing edge s is on ``result`` after
 advancing edge s + 15 and is held there until the next advancing edge. The coefficients are constant while
 any point of a sweep is in a lane, because a sweep drains before the next one reads. The lane therefore
@@ -339,9 +366,64 @@ Column depth
 ------------
 
 The column depth moves the area most, because it sets the plane SRAMs. It is planned at 2,048 points and
-accepted from 1,024 to 4,096. The first synthesis gave 200,932 cells over both levels, against the planned
-224,000, with the top within 1.5 times its locked size, so the depth stays at 2,048. Every figure in
-this specification is for 2,048 points, 256 words.
+accepted from 1,024 to 4,096. The first synthesis gave 8 x 20,418 + 37,588 = 200,932 cells over both
+levels, against the estimated 224,000, so the depth stays at 2,048. Every figure in this specification is
+for 2,048 points, 256 words.
+
+Outline and channels
+--------------------
+
+The floorplan script sizes the outline from the parts, and the lane array sets the height. A tile is sized
+so that its cell area with scan flops in (2,672 um\ :sup:`2` at the first synthesis) fills 58% of its core
+at an aspect of 1.05, which gives a core of 69.66 x 66.15 um and, with 1.08 um margins, a tile of 71.82 x
+68.31 um. Sized from the area before the scan swap, a tile would reach 61.5% after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16
+
+   * - Size
+     - Derivation
+     - um
+   * - Lane array, width
+     - 2 x 71.82 + 10.8 (two tile columns and a channel)
+     - 154.44
+   * - Lane array, height
+     - 4 x 68.31 + 3 x 10.8
+     - 305.64
+   * - Halo zone, width
+     - 2 x 33.25 + 32.0 (two bank columns and the halo channel)
+     - 98.5
+   * - Core, width
+     - 98.5 + 16.2 (feeder strip) + 154.44, on the site grid
+     - 269.19
+   * - Core, height
+     - 305.64 + 0.27 (a spare row, as the tiles snap to the tracks above the core's edge), on the row grid
+     - 305.91
+   * - Die
+     - 3.024 on the west for the pins and 1.08 on the other sides
+     - 273.294 x 308.070
+   * - South strip under the halo zone
+     - 305.91 - 4 x 46.8 (banks) - 84.0 (planes) - 3.78 (gap below the planes)
+     - 30.9
+   * - Channel between facing plane SRAMs
+     - (98.5 - 4 x 16.72) / 2
+     - 15.81
+
+The aspect is 308.070 / 273.294 = 1.13, inside 1.0 to 1.3, and the die's 84,194 um\ :sup:`2` is within the
+locked outline goal of 85,000 um\ :sup:`2`. The tile's 4,906 um\ :sup:`2` is within its goal of 4,950
+um\ :sup:`2`. The run ``spe_route`` (commit 64ddbe5) measured the same outline, aspect 1.127.
+
+The channels between tiles are 10.8 um, 1.2 um inside the limit of 12 um, and stay plain: the top's logic
+is kept out, and only buffers on nets that cross the array may stand in them. The run ``spe_route``
+measured the widest as 10.794 um, since the tiles snap to the tracks. The feeder strip is 16.2 um wide. At
+10.8 um it had no room for the feeder output registers (run ``placement_2``), and it was widened before
+``placement_3``.
+
+The halo channel between the two bank columns is 32 um wide. It holds the link input registers, the
+staging, the bank control and the halo read registers, about 5,000 flops with their selects, which fill
+about 44% of its rows. At the 18 um first planned they filled 88% of the rows left after the 2 um row cut
+beside the macros. The run ``spe_route`` measured 49% of the channel's rows used (32.0 x 187.2 um).
 
 Sweep period
 ------------
@@ -350,7 +432,7 @@ With halos on time and no backpressure, a sweep reads its 256 words at 256 conse
 last one 21 edges after its read, and the next sweep's first read follows that write. The sweep period is
 therefore 256 + 21 = 277 cycles, against a goal of at most 280. The workload run measures it as
 ``FIGURE sweep_cycles``, the mean number of cycles from the first output beat of one sweep to that of the
-next, and gives 277.
+next. It read 277 in the bench run ``workload`` of the top's sign-off in the run ``spe_route``.
 
 Halo buffer depth
 -----------------
@@ -379,23 +461,60 @@ Fabric buffering
 
 Two neighbours that run in step need the whole of a sweep's 256 result beats in flight at once. The sender's
 last beat of sweep k leaves at cycle 276 of that sweep, and the receiver's sweep k + 1 reads its first halo
-only after its own drain, at cycle 277. The same holds for SEND before sweep 1. The receiver holds 131 of
-them in its halo buffer, so the fabric must hold at least 256 - 131 = 125 beats on each link and direction.
-With too little, the two neighbours stop at a sweep boundary with all buffers full, each waiting for the
-other.
+only after its own drain, at cycle 277. The same holds for SEND before sweep 1. The receiver's halo buffer
+holds 131 of the beats. The sender's result queue has four entries, but its pipeline advances only once the
+queue has held at most two beats (Result queue depth), and it must advance both to finish the sweep and to
+start the next one. All but two of the 256 beats must therefore leave the sender, so the fabric must hold at
+least 256 - 131 - 2 = 123 beats on each link and direction. With fewer, the two neighbours stop at a sweep
+boundary with all buffers full, each waiting for the other.
 
-No result queue entry is counted, because the room flag stops the pipeline while entries are still free. A
-stopped queue holds three or four beats, depending on whether the pushes just before the flag fell were
-back to back. A figure of 121 beats, which counts four, lets two elements stop when the queue holds three.
-Counting none makes the figure independent of how the queue stops.
+The fabric is required to hold 125 beats, which leaves a margin of two. The figure of 121 beats that counts
+all four queue entries is too small, because a stopped queue holds three or four beats and its room flag
+stays clear above two. The array test (Verification) confirms the threshold: two elements complete at 123
+beats and deadlock at 122 and 121.
 
-The array test (Verification) measures the margin. Two elements complete with 123 beats and deadlock with
-122, each with 253 of its 256 SEND beats delivered and so three waiting in its result queue. The pipeline advances only
-while the queue holds at most two beats, so the fabric must take all but two of the beats that the receiver
-cannot hold, 256 - 131 - 2 = 123. The 125 beats of the figure leave a margin of two beats.
+Clock insertion and skew
+------------------------
 
-Lane boundary budgets
----------------------
+The insertion delay from the ``clk`` pin to every flop and SRAM clock pin, the tiles' flops included, is at
+most 595 ps, to match the router, and the skew over the whole element is at most 100 ps. The plan split the
+insertion as at most 300 ps from the pin to each tile's clock pin and at most 250 ps inside a tile, with 45
+ps of margin. The routed tile takes 173.2 to 194.8 ps at SS (run ``lane_reroute``, commit 61557ec), so the
+top's tree reaches each tile's pin that much earlier than its own flops and SRAMs, and the split of 300 ps
+does not bind. Only the flat measurement shows the skew.
+
+.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_route``, commit 64ddbe5
+   :header-rows: 1
+   :widths: 10 20 14 20
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Margin to 595 ps (ps)
+   * - SS
+     - 445.8 to 525.2
+     - 79.5
+     - 69.8
+   * - FF
+     - 276.2 to 339.8
+     - 63.6
+     - 255.2
+
+IR drop shares
+--------------
+
+The static drop is within 3% on each rail. The drops of the two levels add, so the limit is split as 2.2%
+in the top and 0.8% inside a tile (Power). The run ``spe_route`` measured 1.82% in the top at the bump
+points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pins.
+
+Port budgets
+------------
+
+The top's port budgets are the requirements' and are listed in the Pearlite-SPE Interface, section Port
+timing. They count from the mean clock arrival at the port registers. In ``func`` a halo link input leaves
+the element 1,111 - 445 - 33 = 633 ps to its first register, and an output takes 1,111 - 500 - 33 = 578 ps
+from its register to the pin. The register port's 2.5 ns each way leave 2,467 ps of the 5 ns period. In
+``shift`` every port has 40% of the 10 ns period each way.
 
 The lane's port budgets divide each path between the top and a tile into the top's part and the tile's part.
 The budget is the top's part, given against the mean clock arrival. The tile's part is what is left of the
@@ -429,9 +548,15 @@ tile keeps most of the period to spread its 288 input bits to its input register
 logic followed by the longest route of the element, from the halo channel and the output queue to the far
 tiles, while the tile only registers the five flags beside its pins. The top therefore has the largest part
 there. The result returns to the plane zone in the north-west, which is farther from the lane array than the
-feeder strip, and the top's part is larger than for the operands. The flat timing across the hierarchy
-checks the real paths, skew included. In ``shift`` each lane port has 40% of the period each way, and the
-lane's ports have the driver and load of the top's ports (Pearlite-SPE Interface, section Port timing).
+feeder strip, and the top's part is larger than for the operands. In ``shift`` each lane port has 40% of
+the period each way, and the lane's outputs load 4 fF as the top's do.
+
+Every input of the lane is closed for an input transition of 10 to 100 ps, setup at the slowest edge and
+hold at the fastest, and the lane's timing views give each input a ``max_transition`` of 100 ps, so the
+top's repair holds every net into a tile to that limit. Timed with a driving cell at each input instead,
+the views hid the slow edge of the flag net that one buffer drove into four tiles, which made a tile's
+first cell take 453 ps in the flat timing of the run ``spe_route``. The flat timing across the hierarchy
+checks the real paths, skew included.
 
 
 Resets
@@ -467,9 +592,9 @@ Floorplan
 =========
 
 Data flows from the router on the west edge through the halo buffers and the planes into the feeder and the
-tiles on the east, and results return to the planes and the west edge. The plan's first floorplan was about
-314 x 316 um. Sized from the first synthesis, the die is 273.3 x 308.1 um (aspect 1.13) and the tile 71.8 x
-68.3 um. The outline is a rectangle of aspect 1.0 to 1.3.
+tiles on the east, and results return to the planes and the west edge. The outline is a rectangle of
+aspect 1.0 to 1.3. The plan's first floorplan was about 314 x 316 um, and sized from the first synthesis
+the die is 273.294 x 308.070 um (Outline and channels).
 
 .. list-table::
    :header-rows: 1
@@ -478,40 +603,37 @@ tiles on the east, and results return to the planes and the west edge. The plan'
    * - Zone
      - Place and contents
    * - Lane array
-     - The east part. Two columns by four rows of tiles, with plain channels of at most 12 um between them.
-       Top signals to the east column cross the west column on M6, because M7 is vertical.
+     - The east part. Two columns by four rows of tiles, all unrotated with their pins on the west face,
+       lanes 0 and 1 in the north row and lanes 6 and 7 in the south row, with plain channels of 10.8 um
+       between them. Top signals to the east column cross the west column on M6, because M7 is vertical.
    * - Feeder strip
-     - About 8 um wide along the west face of the lane array. Beside each tile row lie the slices of that
+     - 16.2 um wide along the west face of the lane array. Beside each tile row lie the slices of that
        row's two lanes (448 operand bits and their coefficients).
    * - Halo zone
-     - The west part. Two columns of four halo banks face a 32 um logic channel, the west column mirrored.
-       The channel holds the link input registers, the staging, the bank control and the halo read
-       registers, about 5,000 flops with their selects in about 44% of its rows.
+     - The west part. Two columns of four halo banks face the 32 um halo channel, the west column
+       mirrored, links xm to yp from north to south with each link's two banks facing each other. The
+       channel holds the link logic and the halo read registers.
    * - Plane zone
      - The north-west. The four plane SRAMs stand in facing pairs with the plane read and write registers
        between them.
    * - Output queue
-     - The south end of the halo channel, next to the west edge.
+     - The south strip at the end of the halo channel, next to the west edge and the output port's pins.
    * - Register block
      - A strip on the south edge beside the ``reg_*`` pins, with the reset synchronizers.
 
-A tile's outline is sized so that its cell area with scan flops in fills 58% of it, about 93 x 67 um until
-the first synthesis sets it. Sized from the area before the scan swap, a tile would reach 61.5% after
-it.
-
 The halo links and the output port are on the west edge, where the router abuts, as 1,290 signal pins
-(5 x 258) on M4 and M6. The register port, the clocks, the resets and the scan ports are on the south edge.
+(5 x 258) on M4 and M6, each link beside its banks and the output port beside the output queue. The register
+port, the clocks, the resets and the scan ports are on the south edge on M5, and the north and east edges
+carry no pin. The Pearlite-SPE Integration Notes, section Pins, give the pin map.
 
 
 Clocking
 ========
 
-Both clocks enter at the south edge. The insertion delay from a clock pin to every flop and SRAM clock pin is
-at most 595 ps, to match the router and the neighbours. For ``clk`` it is planned as at most 300 ps from the
-pin to each tile's clock pin and at most 250 ps inside a tile, and the remaining 45 ps is margin. The SRAM
-clock pins and the top's flops are balanced to the tile flops. The skew is within 100 ps over the whole
-element, which only a measurement over the flat design shows. The ``reg_clk`` tree serves only the register
-side in the south strip. Registers at the element's ports are clocked near the mean arrival.
+Both clocks enter at the south edge. The budgets of ``clk`` for insertion and skew are derived in Clock
+insertion and skew. The SRAM clock pins and the top's flops are balanced to the tile flops. The ``reg_clk``
+tree serves only the register side in the south strip. Registers at the element's ports are clocked near the
+mean arrival.
 
 The top's tree is built by its own script. Each clock gate's flops are split into regions of at most 20 um,
 and each region has its own copy of the gate, with a subtree of leaves and buffer levels below it. Every
@@ -532,16 +654,20 @@ M7, uses M8 and M9 for power only and places macro grids on M5 over the SRAMs' M
 and pitches are chosen in the power grid script to meet the shares below, and the static IR analysis of
 each level checks them.
 
-The element draws an estimated 150 to 200 mW, with 3 mW for each plane SRAM and 2 mW for each halo SRAM at
-full rate. That is 1.6 to 2.1 W/mm\ :sup:`2` over the die and up to 3.2 W/mm\ :sup:`2` in the tiles (to be
-confirmed by the power analysis with the workload's activity). The static drop is within 3% on each rail,
-and because the drops of the two levels add, it is split as 2.2% in the top and 0.8% inside a tile. The
-tile's share is set from its own density, 1.5 to 2 times the die's, which its rails carry only over the
-short path from the M5 straps to the cells. The top keeps the larger share for the longer path from the
-bumps through M9 to M5, which carries the whole element's current.
+The plan estimated 150 to 200 mW, with 3 mW for each plane SRAM and 2 mW for each halo SRAM at full rate.
+The static drop is within 3% on each rail, and because the drops of the two levels add, it is split as 2.2%
+in the top and 0.8% inside a tile. The tile's share was set from the plan's estimate of its density, 1.5 to
+2 times the die's, which its rails carry only over the short path from the M5 straps to the cells. The top
+keeps the larger share for the longer path from the bumps through M9 to M5, which carries the whole
+element's current. With the workload's activity the run ``spe_route`` measured 135.3 mW for the element,
+1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
+1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 
-Wafer integration is assumed to feed each rail from above through bumps on a 50 um grid with 16 um pads, and
-sign-off's power sources are the M9 points under each pad (to be confirmed by wafer integration).
+Wafer integration is assumed to feed each rail from above through bumps on a 50 um grid with 16 um pads,
+and sign-off's power sources are the M9 points under each pad (to be confirmed by wafer integration). The
+top's M8 and M9 straps are 1.8 um wide on a 6.25 um pitch, so that every pad covers two straps of its rail,
+and stay below the 1.805 um from which a via onto them needs two cuts. ``scripts/bump_sources.py`` generates
+the points from the top's database.
 
 
 Scan and clock gating
@@ -553,12 +679,14 @@ cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. Th
 are clocked through gates enabled by ``advance``, and the wide registers with enables (halo registers,
 register map, coefficient table) are gated too.
 
-There are nine chains at the top ports. Chain k (0 to 7) runs through the top's own ``clk`` flops and then
-the four chains of tile k in series. Chain 8 holds the ``reg_clk`` domain. No chain ends on a synchronizer's
-first stage. At placement the stitch gave the lane four chains of 501 to 502 flops and the top eight chains
-of 1,294 of its own flops ahead of each tile's 2,007, and 79 flops in chain 8. Once the top's clock tree is
-built, its ``clk`` chains are stitched again in falling clock arrival at FF, each keeping its band of flops,
-so that a scan hop goes to a flop clocked no later than its source.
+There are nine chains at the top ports. Chain k (0 to 7) runs from ``scan_in[k]`` through the four chains
+of tile k in series and then through a band of the top's own ``clk`` flops into ``scan_out[k]``, so each
+tile's first scan input stays on the port as the RTL wires it. Chain 8 holds the ``reg_clk`` domain. No
+chain ends on a synchronizer's first stage. Once the top's clock tree is built, the top's ``clk`` flops are
+stitched again in falling clock arrival at FF, each chain keeping its band, so that a scan hop goes to a
+flop clocked no later than its source. In the run ``spe_route`` the lane's 2,007 flops were on its four
+chains, the top's chains 0 to 7 held 3,301 flops each (1,294 of the top's and a tile's 2,007) and chain 8
+held 79, all 26,487 flops of the netlist. In that run the top's flops still preceded each tile.
 
 
 Verification
@@ -596,7 +724,9 @@ every output beat with the model's bit for bit.
 An array test outside sign-off (``tests/array/run.sh``) connects two elements in a ring through fabric
 queues on their x links, with the fabric's boundary beats on their y links. Every link has random gaps, and
 the two hosts start each command at different times. Each element runs two problems, each of LOAD, SEND,
-RUN of three sweeps and DISCARD, and every output beat is compared with the model's. The runs so far:
+RUN of three sweeps and DISCARD, and every output beat is compared with the model's. The depths from 125
+down to 120 were last run at commit c990603 and the other two rows by the script's own runs in the own
+checks of the run ``spe_route``, all on the RTL of commit 6b9db4d:
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +751,7 @@ RUN of three sweeps and DISCARD, and every output beat is compared with the mode
      - 1
      - Fails on that beat.
 
-The mutant runs of sign-off catch 30 of 30 mutants over all modules and 19 of 20 in control logic in
+The mutant runs of sign-off at commit 59731a9 catch 30 of 30 mutants over all modules and 19 of 20 in control logic in
 ``spe``, and 30 of 30 and 3 of 3 in ``lane``. The survivor in ``spe`` takes the core reset away from one bit
 of the sequencer's valid pipeline (``register_valid_q``). The valid pipeline is clocked in every reset cycle,
 so that bit takes the cleared value of the bit before it at the second edge of any core reset. A reset of the
@@ -631,7 +761,14 @@ RTL freeze
 ==========
 
 The RTL of both levels is frozen at commit ``6b9db4d``, the last change to ``rtl/``, after the first full
-pass of both levels through layout and sign-off. That pass called for no RTL change. Its worst flat path, a
-stall path from the core reset synchronizer into the far tiles' flag copies, misses through a weak long net
-into the tiles, which the layout can drive harder. A later RTL change needs a reason from a report, a review
-or a failing test, given in its commit and in the run records.
+pass of both levels through layout and sign-off, and no RTL change has been made after it so far. That pass
+called for none. Its worst flat path, a stall path from the core reset synchronizer into the far tiles' flag
+copies, misses through a weak long net into the tiles, which the layout can drive harder. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit and in the run records.
+
+What has changed after the freeze is the layout flow and the constraints:
+
+- The lane is closed for input transitions of 10 to 100 ps, and its timing views give each input a
+  ``max_transition`` of 100 ps (Port budgets).
+- The top's scan chains follow each tile into ``scan_out[k]`` instead of preceding it, so each tile's first
+  scan input stays on ``scan_in[k]`` as in the RTL (Scan and clock gating).
