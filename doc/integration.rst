@@ -141,8 +141,8 @@ the sender's result queue, the fabric and the receiver's halo buffer together. T
 holds 131 beats of a link (two 64-word banks, two staging entries and the link register), and its ready
 falls only when all 131 are held. The sender's result queue has four entries, but its pipeline advances
 only once the queue has come down to at most two beats (the room flag of the Specification, section Result
-queue depth), and it must advance both to push the last beats of the sweep and to start the next one. All but two of the 256 beats must therefore leave the
-sender, and the fabric must hold
+queue depth), and it must advance both to push the last beats of the sweep and to start the next one. All
+but two of the 256 beats must therefore leave the sender, and the fabric must hold
 
     256 - 131 - 2 = 123 beats.
 
@@ -252,7 +252,7 @@ are generated from the top's database by ``scripts/bump_sources.py``, which also
 with the database.
 
 The static drop is limited to 3% on each rail. Because the drops of the two levels add, the limit is
-shared as 2.2% in the top, from the bumps to the tiles' M5 pins and the cells of the top, and 0.8% inside a
+split as 2.2% in the top, from the bumps to the tiles' M5 pins and the cells of the top, and 0.8% inside a
 tile, from its M5 pins to its cells.
 
 .. list-table:: Static IR drop with the workload's activity
