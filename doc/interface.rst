@@ -263,8 +263,8 @@ coefficient index are given in the Pearlite-SPE Specification, section Commands.
 Requests that meet
 ==================
 
-The table gives the outcome wherever two requests can meet on one register or resource. Where the order is
-free, it says so.
+The table gives the outcome wherever two requests can meet on one register or resource. The only order
+left free is that of a register request against a core reset, given in Resets at the ports.
 
 .. list-table::
    :header-rows: 1
