@@ -643,7 +643,8 @@ early enough that the tiles' flops meet the top's.
 
 The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
-corner and mode.
+corner and mode. At SS the lane's worst pin is 48.3 ps, and 34 pins on the long upper nets of the top's
+tree exceed the limit, the worst at 149.2 ps (run ``spe_route``).
 
 
 Power
