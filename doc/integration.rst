@@ -295,10 +295,10 @@ Tile inputs
 
 Each input of the lane tile carries a ``max_transition`` of 100 ps in the lane's Liberty views. The lane is
 closed with input transitions of 10 to 100 ps, setup at the slowest edge and hold at the fastest, and the
-top's flow repairs every net into a tile to that limit. Before this limit the lane was timed with a
-driving cell at every input, and a flag net that one buffer drove into four tiles reached a tile's first
-cell with an edge slow enough to cost it 453 ps, which the views could not show to the top (run
-``spe_route``, commit 64ddbe5). No routed run with the new limit is recorded yet.
+top's flow repairs every net into a tile to that limit. Before this limit the lane's views gave setup and
+hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
+flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
+timing (run ``spe_route``, commit 64ddbe5). No routed run with the new limit is recorded yet.
 
 
 Hand-off views

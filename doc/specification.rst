@@ -553,9 +553,9 @@ the period each way, and the lane's outputs load 4 fF as the top's do.
 
 Every input of the lane is closed for an input transition of 10 to 100 ps, setup at the slowest edge and
 hold at the fastest, and the lane's timing views give each input a ``max_transition`` of 100 ps, so the
-top's repair holds every net into a tile to that limit. Timed with a driving cell at each input instead,
-the views hid the slow edge of the flag net that one buffer drove into four tiles, which made a tile's
-first cell take 453 ps in the flat timing of the run ``spe_route``. The flat timing across the hierarchy
+top's repair holds every net into a tile to that limit. Before this limit the views gave setup and hold
+at each input for a sharp edge and hid the slow edge of the flag net that one buffer drove into four tiles,
+which made a tile's first cell take 453 ps in the flat timing of the run ``spe_route``. The flat timing across the hierarchy
 checks the real paths, skew included.
 
 
