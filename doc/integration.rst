@@ -305,7 +305,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below from a clean checkout with the installed tools and writes them to
-``build/handoff/``, with a manifest that lists every file. None of them is kept in the repository.
+``build/handoff/``. Its manifest (``manifest.txt``) lists each file with its level, view, corner, the layout
+commit and the stage that made it, and ``SHA256SUMS`` holds their checksums. ``make handoff`` then reads
+every LEF, Liberty view and SDC file back. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -340,4 +342,7 @@ Hand-off views
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
-     - The constraints of each mode, with the port budgets of the Interface, section Port timing.
+     - The sign-off constraints of each mode, with the port budgets of the Interface, section Port timing,
+       and the common file that each mode reads. The budgets count from the mean clock arrival through
+       the sign-off installation's ``at_mean_arrival``, and the manifest says how to read the files
+       without it.
