@@ -14,7 +14,7 @@ while {$antennas > 0 && $round < 3} {
   incr round
 }
 if {![design_is_routed]} {
-  utl::error FLW 140 "the lane has unrouted nets"
+  utl::error FLW 140 "$design has unrouted nets"
 }
 global_connect
 write_db $out/5_2_route.odb

@@ -1,6 +1,11 @@
 source flow/lib/setup.tcl
 
-read_database $out/5_2_route.odb
+# a level with an ECO on its routed database names that database
+if {[info exists ::env(ROUTED)]} {
+  read_database $out/$::env(ROUTED)
+} else {
+  read_database $out/5_2_route.odb
+}
 global_connect
 check_placement -verbose
 

@@ -11,7 +11,12 @@ foreach {domain chains} $scan_domains {
   set resolved {}
   foreach chain $chains {
     lassign $chain head tail
-    lappend resolved [list [[[ord::get_db_block] findBTerm $head] getNet] $tail]
+    if {[string match */* $head]} {
+      set term [[[ord::get_db_block] findInst [file dirname $head]] findITerm [file tail $head]]
+    } else {
+      set term [[ord::get_db_block] findBTerm $head]
+    }
+    lappend resolved [list [$term getNet] $tail]
   }
   scan_stitch $domain $resolved
 }
