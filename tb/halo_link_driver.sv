@@ -13,7 +13,10 @@ module halo_link_driver
   int idle_cycles;
   bit endless;
   bit drop;
+  longint offers;
   longint transfers;
+  longint pushes;
+  longint skipped_push;
 
   initial begin
     valid = 1'b0;
@@ -23,7 +26,10 @@ module halo_link_driver
     idle_cycles = 0;
     endless = 0;
     drop = 0;
+    offers = 0;
     transfers = 0;
+    pushes = 0;
+    skipped_push = -1;
   end
 
   function automatic logic [255:0] random_beat();
@@ -34,9 +40,12 @@ module halo_link_driver
     return beat;
   endfunction
 
-  // called between clock edges only
+  // called between clock edges only; skipped_push leaves out one beat, to show that a lost beat is caught
   task automatic push(input logic [255:0] beat);
-    beats.push_back(beat);
+    if (pushes != skipped_push) begin
+      beats.push_back(beat);
+    end
+    pushes++;
   endtask
 
   // withdraws the offered beat, so call it only while the element is in core reset
@@ -85,6 +94,7 @@ module halo_link_driver
         end
         data <= next;
         offered = 1;
+        offers++;
       end
     end
     valid <= offered;

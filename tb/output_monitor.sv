@@ -13,7 +13,11 @@ module output_monitor
   string labels [$];
   longint transfer_cycles [$];
   longint cycle;
+  longint offers;
   longint transfers;
+  longint points_compared;
+  longint points_mismatched;
+  string first_mismatch;
 
   // backpressure policy
   int ready_percent;
@@ -31,7 +35,11 @@ module output_monitor
   initial begin
     out_ready = 1'b0;
     cycle = 0;
+    offers = 0;
     transfers = 0;
+    points_compared = 0;
+    points_mismatched = 0;
+    first_mismatch = "";
     ready_percent = 100;
     stall_per_mille = 0;
     stall_cycles = 0;
@@ -80,6 +88,9 @@ module output_monitor
           fail("out_data changed before its beat transferred");
         end
       end
+      if (out_valid && !(previous_judged && previous_valid && !previous_ready)) begin
+        offers++;
+      end
       if (out_valid && out_ready) begin
         transfers++;
         transfer_cycles.push_back(cycle);
@@ -91,6 +102,16 @@ module output_monitor
           label = labels[0];
           expected.delete(0);
           labels.delete(0);
+          for (int point = 0; point < 8; point++) begin
+            points_compared++;
+            if (out_data[32 * point +: 32] !== beat[32 * point +: 32]) begin
+              points_mismatched++;
+              if (first_mismatch == "") begin
+                first_mismatch = $sformatf("%s point %0d: %h, expected %h", label, point,
+                                           out_data[32 * point +: 32], beat[32 * point +: 32]);
+              end
+            end
+          end
           if (out_data !== beat) begin
             fail($sformatf("%s: output beat %h, expected %h", label, out_data, beat));
           end

@@ -221,6 +221,9 @@ module spe_tb;
   realtime core_reset_rise_time;
   string test;
   int seed;
+  string case_directory;
+  longint dropped_beat;
+  string dropped_link = "xm";
   real watchdog_ns;
 
   // case data, with bit 32 or 256 marking an entry that the file did not fill
@@ -255,7 +258,7 @@ module spe_tb;
   // case files
   task automatic read_case(input string name);
     string prefix;
-    prefix = {"tests/cases/", name};
+    prefix = {case_directory, "/", name};
     case_name = name;
     for (int i = 0; i <= CONFIG_WORDS; i++) begin
       case_config[i] = {1'b1, 32'd0};
@@ -374,6 +377,24 @@ module spe_tb;
       LINK_XP: u_link_xp.endless = on;
       LINK_YM: u_link_ym.endless = on;
       default: u_link_yp.endless = on;
+    endcase
+  endtask
+
+  function automatic longint link_offers(int link);
+    case (link)
+      LINK_XM: return u_link_xm.offers;
+      LINK_XP: return u_link_xp.offers;
+      LINK_YM: return u_link_ym.offers;
+      default: return u_link_yp.offers;
+    endcase
+  endfunction
+
+  task automatic link_skip(input int link, input longint push);
+    case (link)
+      LINK_XM: u_link_xm.skipped_push = push;
+      LINK_XP: u_link_xp.skipped_push = push;
+      LINK_YM: u_link_ym.skipped_push = push;
+      default: u_link_yp.skipped_push = push;
     endcase
   endtask
 
@@ -800,12 +821,87 @@ module spe_tb;
     end
   endtask
 
+  // counts of the random run against what its commands take and send: LOAD takes 256 beats of
+  // xm, SEND sends 256, and each sweep of RUN takes 256 on every link and sends 256
+  longint base_offers [LINKS];
+  longint base_transfers [LINKS];
+  longint base_sent;
+  longint base_accepted;
+  longint base_points;
+  longint base_mismatched;
+
+  bit counts_printed = 0;
+
+  function automatic longint link_expected(int link);
+    return longint'(case_sweeps) * WORDS + (link == LINK_XM ? WORDS : 0);
+  endfunction
+
+  function automatic void print_random_counts();
+    longint expected;
+    counts_printed = 1;
+    $display("COUNT seed %0d case %s sweeps %0d", seed, case_name, case_sweeps);
+    for (int link = 0; link < LINKS; link++) begin
+      $display("COUNT halo_%s offered %0d accepted %0d expected %0d", link_name(link),
+               link_offers(link) - base_offers[link], link_transfers(link) - base_transfers[link],
+               link_expected(link));
+    end
+    expected = longint'(case_sweeps + 1) * WORDS;
+    $display("COUNT out sent %0d accepted %0d expected %0d", u_monitor.offers - base_sent,
+             u_monitor.transfers - base_accepted, expected);
+    $display("COUNT points compared %0d mismatched %0d expected %0d", u_monitor.points_compared - base_points,
+             u_monitor.points_mismatched - base_mismatched, 8 * expected);
+    $display("COUNT first mismatch %s", u_monitor.first_mismatch == "" ? "none" : u_monitor.first_mismatch);
+  endfunction
+
+  task automatic check_random_counts();
+    longint offered;
+    longint accepted;
+    longint expected;
+    longint sent;
+    longint compared;
+    longint mismatched;
+    for (int link = 0; link < LINKS; link++) begin
+      offered = link_offers(link) - base_offers[link];
+      accepted = link_transfers(link) - base_transfers[link];
+      if (offered != accepted || accepted != link_expected(link)) begin
+        fail($sformatf("halo_%s: %0d beats offered and %0d accepted, the commands take %0d",
+                       link_name(link), offered, accepted, link_expected(link)));
+      end
+    end
+    sent = u_monitor.offers - base_sent;
+    accepted = u_monitor.transfers - base_accepted;
+    expected = longint'(case_sweeps + 1) * WORDS;
+    if (sent != accepted || accepted != expected) begin
+      fail($sformatf("output: %0d beats sent and %0d accepted, the commands send %0d", sent, accepted, expected));
+    end
+    compared = u_monitor.points_compared - base_points;
+    mismatched = u_monitor.points_mismatched - base_mismatched;
+    if (compared != 8 * expected || mismatched != 0) begin
+      fail($sformatf("%0d points compared and %0d mismatched, expected %0d and none", compared, mismatched, 8 * expected));
+    end
+  endtask
+
+  // a random run that stopped early (too many failures or the watchdog) still shows its counts
+  final begin
+    if (test == "random" && !counts_printed) begin
+      print_random_counts();
+    end
+  end
+
   // random gaps on every link and random backpressure, redrawn for every command. In RUN the halos
   // are offered from its start and one link at a time is slow, so that each link runs dry on its own.
   task automatic test_random(input string name);
     int epoch;
     longint column_end;
     read_case(name);
+    for (int link = 0; link < LINKS; link++) begin
+      base_offers[link] = link_offers(link);
+      base_transfers[link] = link_transfers(link);
+    end
+    base_sent = u_monitor.offers;
+    base_accepted = u_monitor.transfers;
+    base_points = u_monitor.points_compared;
+    base_mismatched = u_monitor.points_mismatched;
     epoch = core_resets;
     random_links_gaps();
     random_backpressure();
@@ -1370,7 +1466,20 @@ module spe_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clock_period_ns));
+    case_directory = "tests/cases";
+    void'($value$plusargs("cases=%s", case_directory));
     void'($urandom(seed));
+
+    // the given link leaves out its beat of that number, counted from 0 over the beats pushed
+    if ($value$plusargs("drop_beat=%d", dropped_beat)) begin
+      void'($value$plusargs("drop_link=%s", dropped_link));
+      for (int link = 0; link < LINKS; link++) begin
+        if (link_name(link) == dropped_link) begin
+          link_skip(link, dropped_beat);
+          $display("halo_%s leaves out beat %0d", dropped_link, dropped_beat);
+        end
+      end
+    end
 
     // the design's assertions judge nothing before the first reset has acted, since the flops
     // start from any state (random or all ones in gate simulation)
@@ -1423,6 +1532,10 @@ module spe_tb;
     endcase
 
     check_nothing_expected();
+    if (test == "random") begin
+      print_random_counts();
+      check_random_counts();
+    end
     $display("run ends at %0.0f ns, cycle %0d, %0d register accesses", $realtime, cycle, u_host.accesses);
     if (failures == 0) begin
       $display("BENCH PASS");
