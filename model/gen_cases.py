@@ -760,6 +760,8 @@ GROUPS = {
     "workload": lambda: relaxed_case("workload", 201, 4, 4).files(),
     "random1": lambda: random_case("random1", 202, 3, 3, spread).files(),
     "random2": lambda: random_case("random2", 203, 3, 16, spread).files(),
+    "random3": lambda: random_case("random3", 210, 3, 2, spread).files(),
+    "random4": lambda: random_case("random4", 211, 3, 5, spread).files(),
     "alternate": lambda: relaxed_case("alternate", 204, 2, 2).files(),
     "special": lambda: special_case("special", 205).files(),
     "phases_a": lambda: relaxed_case("phases_a", 206, 3, 3).files(),
