@@ -2,7 +2,9 @@
 # usage: scripts/handoff/liberty_readback.sh OUT LEVEL CORNER LIBERTY NETLIST SPEF VIEWS_SDC [BLOCK_LIBERTY...]
 # Times the level's own netlist, then its Liberty view alone, on every port, in
 # one sta session each, and compares them. HANDOFF_TOLERANCE (ps) bounds a
-# judged difference, THREADS the sessions' threads.
+# judged difference, THREADS the sessions' threads. The default of 10 ps, about
+# 1% of the core period, lies above the interpolation in the views' load tables
+# (6.1 ps at most on the layout of commit 64ddbe5).
 set -uo pipefail
 
 if [ $# -lt 7 ]; then

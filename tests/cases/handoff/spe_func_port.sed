@@ -1,0 +1,1 @@
+s/ out_ready}\]/ out_ready_late}]/
