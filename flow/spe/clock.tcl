@@ -244,12 +244,17 @@ while {[llength [loads $sram_net]] > $upper_size} {
 }
 dict set depths $sram_net [list clock_sram $sram_depth]
 
-# every group as deep as the deepest, then the free registers and the SRAMs
-# behind a buffer each in a gate's place
+# Every group as deep as the deepest, then the free registers and the SRAMs
+# behind a buffer each in a gate's place. The SRAMs are left unpadded: padded,
+# their leaves' long wires made them the latest group by some 10 ps at SS, and
+# every other group then took a chain of four or five delay buffers to meet
+# them. Unpadded, they come early and take delay buffers of their own.
 set deepest [tcl::mathfunc::max {*}[lmap entry [dict values $depths] {lindex $entry 1}]]
 dict for {net entry} $depths {
   lassign $entry prefix depth
-  pad $net $prefix $depth $deepest
+  if {$net ne $sram_net} {
+    pad $net $prefix $depth $deepest
+  }
 }
 foreach net $free_nets {
   drive $clock_net [loads $net] [$net getName]
@@ -305,12 +310,112 @@ foreach column {west east} {
     set iterm
   }]
   set column_buffer [drive $trunk_net $column_tiles clock_tile_$column "" [list [expr {$column_x - 3000}] $middle_y]]
+  set column_net [[$column_buffer findITerm Y] getNet]
   foreach iterm $column_tiles {
     lassign [$iterm getAvgXY] found x y
-    drive [[$column_buffer findITerm Y] getNet] [list $iterm] clock_tile_[[$iterm getInst] getName] "" \
-      [list [expr {$x - 1500}] $y]
+    drive $column_net [list $iterm] clock_tile_[[$iterm getInst] getName] "" [list [expr {$x - 1500}] $y]
+  }
+
+  # A column buffer that drove all four tile buffers left 149 ps of slew at the
+  # far ones at SS, so each pair of rows gets a buffer between them.
+  foreach half {south north} {
+    set pair {}
+    foreach iterm [loads $column_net] {
+      lassign [$iterm getAvgXY] found x y
+      if {($half eq "south") == ($y < $middle_y)} {
+        lappend pair $iterm
+      }
+    }
+    drive $column_net $pair clock_tile_${column}_$half "" \
+      [list [expr {$column_x - 3000}] [expr {[tcl::mathop::+ {*}[lmap iterm $pair {lindex [$iterm getAvgXY] 2}]] / 2}]]
   }
 }
+
+# Long upper nets. The extracted clock slew at SS passed 60 ps on nets longer
+# than about 100 um (the entry to the root and the tile trunk, upper levels
+# across the die, the SRAM group's middle buffers to the SRAMs' leaves). Each
+# load farther than repeat_distance from its driver gets a repeater on the
+# way, one for each cluster of such loads, until no load is that far. A
+# repeater that would stand over a tile goes to the tile's nearest edge, since
+# the legalizer reaches about 27 um.
+set repeat_distance [expr {80 * [$block getDbUnitsPerMicron]}]
+
+proc outside_tiles {x y} {
+  global block
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lane"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc repeat_long_net {net} {
+  global repeat_distance repeats
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    lassign [centre $driver] driver_x driver_y
+    set far {}
+    foreach iterm [loads $net] {
+      lassign [centre $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_distance} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      return
+    }
+    foreach cluster [clusters $far [llength $far] [expr {$repeat_distance / 2}]] {
+      set x 0
+      set y 0
+      foreach iterm $cluster {
+        lassign [centre $iterm] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set fraction [expr {0.6 * $repeat_distance / max($distance, 1)}]
+      set place [outside_tiles [expr {int($x + ($driver_x - $x) * $fraction)}] \
+        [expr {int($y + ($driver_y - $y) * $fraction)}]]
+      drive $net $cluster clock_repeat_$repeats "" $place
+      incr repeats
+    }
+  }
+}
+
+set repeats 0
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  repeat_long_net $net
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+utl::info FLW 155 "$repeats repeaters on clock nets longer than [expr {$repeat_distance / [$block getDbUnitsPerMicron]}] um"
 
 # The tree builder gives a net behind a clock gate a tree only when it is
 # listed, and the register clock's request gate drove its 41 flops with a
@@ -441,14 +546,33 @@ proc leaf_arrivals {} {
   return $found
 }
 
-# the net that the port's input buffer drives, or the port's own net
+# the net that a tile's scan output drives, or that the port's input buffer
+# drives, or the port's own net
 proc chain_head {port} {
+  if {[string match */* $port]} {
+    return [[[[ord::get_db_block] findInst [file dirname $port]] findITerm [file tail $port]] getNet]
+  }
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set inputs [loads $net]
   if {[llength $inputs] == 1 && [string match BUF* [[[[lindex $inputs 0] getInst] getMaster] getName]]} {
     return [[[[lindex $inputs 0] getInst] findITerm Y] getNet]
   }
   return $net
+}
+
+# the pin that the chain's last flop drives: the port buffer's input of a
+# scan output, or the port itself
+proc chain_tail {tail} {
+  set block [ord::get_db_block]
+  if {[string match */* $tail]} {
+    return [[$block findInst [file dirname $tail]] findITerm [file tail $tail]]
+  }
+  set term [$block findBTerm $tail]
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $term
 }
 
 # buffers left driving nothing once the hops move, back to the first one with a load
@@ -541,7 +665,7 @@ proc restitch {chains} {
       set previous_time $time
       set net [[$inst findITerm QN] getNet]
     }
-    set term [[$block findInst [file dirname $tail]] findITerm [file tail $tail]]
+    set term [chain_tail $tail]
     lappend old_nets [[$term getNet] getName]
     $term disconnect
     $term connect $net

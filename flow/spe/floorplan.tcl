@@ -45,7 +45,12 @@ set core_height [snap [expr {$array_height + $row_height}] $row_height]
 # The halo channel's wires turn into the plane channels under the plane zone.
 # A gap narrower than the macros' two row cuts carries them, with no rows.
 set zone_gap 3.78
-set south_strip [expr {$core_height - 4 * $bank_height - $plane_height - $zone_gap}]
+# Banks stacked without a gap left the router's wire on each bank's lowest read
+# pin, 0.048 um above its edge, too close to the obstruction of the bank below
+# (six M4 spacing violations). Two rows between them leave eleven M4 tracks.
+set bank_gap [expr {2 * 0.27}]
+set bank_pitch [expr {$bank_height + $bank_gap}]
+set south_strip [expr {$core_height - 4 * $bank_pitch + $bank_gap - $plane_height - $zone_gap}]
 if {$south_strip < 20} {
   utl::error FLW 141 [format "south strip of %.1f um under the halo zone" $south_strip]
 }
@@ -81,7 +86,7 @@ set links {xm xp ym yp}
 set plane_y [expr {$core_y + $core_height - $plane_height - 0.048}]
 set halo_top [expr {$plane_y - $zone_gap}]
 foreach link $links index {0 1 2 3} {
-  set y [expr {$halo_top - ($index + 1) * $bank_height}]
+  set y [expr {$halo_top - ($index + 1) * $bank_pitch + $bank_gap}]
   place_macro -macro_name [instances_of fakeram7_64x256 u_halo_$link.u_bank0.*] \
     -location [list $core_x $y] -orientation MY
   place_macro -macro_name [instances_of fakeram7_64x256 u_halo_$link.u_bank1.*] \
@@ -139,7 +144,7 @@ proc place_west_group {names low high} {
   place_edge_pins $odd west M6 $low $high 3
 }
 foreach link $links index {0 1 2 3} {
-  set high [expr {$halo_top - $index * $bank_height}]
+  set high [expr {$halo_top - $index * $bank_pitch}]
   set names [list halo_${link}_ready halo_${link}_valid {*}[bus_bits halo_${link}_data 256]]
   place_west_group $names [expr {$high - $bank_height + 0.5}] [expr {$high - 0.5}]
 }
@@ -159,6 +164,57 @@ place_edge_pins {clk rst_n} south M5 [expr {$core_x + $halo_width}] $array_x 4 $
 set scan_pins [list scan_en {*}[bus_bits scan_in 9] {*}[bus_bits scan_out 9]]
 place_edge_pins $scan_pins south M5 $array_x [expr {$array_x + $lane_width}] 4 $keepouts
 
+# The tiles' south pins (scan) are reached only from M6, since the tile stands
+# above them and a top M5 strap may end below them. Where an M6 strap pair lay
+# over them (tiles 4 and 5), three nets shorted to VDD, so the M6 offset is
+# moved on until every pair keeps clear of every tile's south pin band.
+set m6_width 0.544
+set m6_spacing 0.128
+set m6_pitch 10.8
+set m6_clearance 0.3
+set pin_top 0
+set lane_master [[ord::get_db] findMaster lane]
+foreach mterm [$lane_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMin] == 0} {
+        set pin_top [expr {max($pin_top, double([$box yMax]) / $dbu)}]
+      }
+    }
+  }
+}
+set bands {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $lane_master} {
+    set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    lappend bands [list [expr {$bottom - $m6_clearance}] [expr {$bottom + $pin_top + $m6_clearance}]]
+  }
+}
+# pdngen centres the first strap of a pair on the offset from the core's edge
+proc m6_clear {offset} {
+  global bands core_y m6_width m6_spacing m6_pitch
+  foreach band $bands {
+    lassign $band low high
+    set start [expr {$core_y + $offset - $m6_width / 2}]
+    set end [expr {$start + 2 * $m6_width + $m6_spacing}]
+    set shift [expr {floor(($low - $start) / $m6_pitch) * $m6_pitch}]
+    foreach k {0 1} {
+      if {$low < $end + $shift + $k * $m6_pitch && $start + $shift + $k * $m6_pitch < $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set m6_offset 3.0
+while {![m6_clear $m6_offset]} {
+  set m6_offset [expr {$m6_offset + 0.054}]
+  if {$m6_offset > 3.0 + $m6_pitch} {
+    utl::error FLW 143 "no M6 strap offset keeps clear of the tiles' south pins"
+  }
+}
+utl::info FLW 144 [format "M6 strap offset %.3f um, clear of the tiles' south pins up to %.3f um" $m6_offset $pin_top]
+
 # taps, with rows cut round the macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
@@ -173,7 +229,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.0
 # M8 and M9 are thin and 2 um at most, and from 1.805 um a via onto them needs two
 # cuts, so 1.8 um straps go on a fine pitch that puts two straps of each rail
@@ -198,3 +254,20 @@ add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitc
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
+
+# the built straps against the pin bands
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band low high
+        if {[$box yMin] < $high * $dbu && $low * $dbu < [$box yMax]} {
+          utl::error FLW 145 [format "$net M6 strap at %.3f um over a tile's south pins" [expr {double([$box yMin]) / $dbu}]]
+        }
+      }
+    }
+  }
+}

@@ -19,4 +19,16 @@ proc detailed_placement {args} {
   detailed_placement_default -max_displacement {1000 200} {*}$args
 }
 
+# Setup on the global route's estimate came out 37 ps better than on the
+# extracted layout (+10.8 against -26.0 ps at SS, on clock-gate enables behind
+# chains of small buffers), so the top's repair here keeps a setup margin.
+rename repair_timing repair_timing_default
+proc repair_timing {args} {
+  set index [lsearch -exact $args -setup_margin]
+  if {$index >= 0} {
+    lset args [expr {$index + 1}] 30
+  }
+  repair_timing_default {*}$args
+}
+
 source flow/lib/global_route.tcl

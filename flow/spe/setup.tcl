@@ -30,13 +30,14 @@ set feeder_width 16.2
 set halo_channel 32.0
 set pin_margin 3.024
 
-# scan: the top's core flops go ahead of each tile on that tile's chain, listed
-# south to north as the tiles stand, and the register clock's flops on chain 8
+# scan: the top's core flops follow each tile on that tile's chain, from the
+# tile's last scan output to the chain's port, listed south to north as the
+# tiles stand, and the register clock's flops on chain 8
 set scan_enable scan_en
 set tile_order {6 7 4 5 2 3 0 1}
 set core_chains {}
 foreach tile $tile_order {
-  lappend core_chains [list "scan_in\[$tile\]" "u_lane_$tile/scan_in\[0\]"]
+  lappend core_chains [list "u_lane_$tile/scan_out\[3\]" "scan_out\[$tile\]"]
 }
 set scan_domains [dict create clk $core_chains reg_clk {{scan_in[8] scan_out[8]}}]
 
