@@ -228,41 +228,40 @@ foreach inst [$block getInsts] {
 }
 
 # An SRAM's clock pin sits on the macro's edge, away from the flops, and in a
-# leaf with them it came 170 ps late. Each SRAM gets a leaf of its own at its
-# pin, and the SRAMs together a buffer in a gate's place.
-set sram_net [odb::dbNet_create $block clock_sram]
-$sram_net setSigType CLOCK
+# leaf with them it came 170 ps late. Each SRAM is a group of its own, with a
+# leaf at its pin and a buffer in a gate's place. Hung together under middle
+# buffers, the SRAMs' leaves sat on wires of up to 100 um, came latest by some
+# 10 ps at SS and 18 ps at FF, and every other group took a chain of four or
+# five delay buffers to meet them.
+set sram_groups {}
 foreach iterm $srams {
+  set name clock_sram_[string map {. _} [[$iterm getInst] getName]]
+  set net [odb::dbNet_create $block ${name}_group]
+  $net setSigType CLOCK
   $iterm disconnect
   lassign [$iterm getAvgXY] found x y
-  drive $sram_net [list $iterm] clock_sram_[string map {. _} [[$iterm getInst] getName]] "" [list $x $y]
+  drive $net [list $iterm] $name "" [list $x $y]
+  dict set depths $net [list $name 1]
+  lappend sram_groups [list $net $iterm]
 }
-set sram_depth 1
-while {[llength [loads $sram_net]] > $upper_size} {
-  level $sram_net clock_sram_middle$sram_depth $upper_size
-  incr sram_depth
-}
-dict set depths $sram_net [list clock_sram $sram_depth]
 
-# Every group as deep as the deepest, then the free registers and the SRAMs
-# behind a buffer each in a gate's place. The SRAMs are left unpadded: padded,
-# their leaves' long wires made them the latest group by some 10 ps at SS, and
-# every other group then took a chain of four or five delay buffers to meet
-# them. Unpadded, they come early and take delay buffers of their own.
+# every group as deep as the deepest, then the free registers and the SRAMs
+# behind a buffer each in a gate's place
 set deepest [tcl::mathfunc::max {*}[lmap entry [dict values $depths] {lindex $entry 1}]]
 dict for {net entry} $depths {
   lassign $entry prefix depth
-  if {$net ne $sram_net} {
-    pad $net $prefix $depth $deepest
-  }
+  pad $net $prefix $depth $deepest
 }
 foreach net $free_nets {
   drive $clock_net [loads $net] [$net getName]
   odb::dbNet_destroy $net
 }
-set sram_buffer [drive $clock_net [loads $sram_net] clock_sram]
-dict set members [$sram_buffer findITerm A] $srams
-odb::dbNet_destroy $sram_net
+foreach group $sram_groups {
+  lassign $group net iterm
+  set head [drive $clock_net [loads $net] [$net getName]]
+  dict set members [$head findITerm A] [list $iterm]
+  odb::dbNet_destroy $net
+}
 
 # upper tree over the gates and middle buffers, level by level, tiles aside
 foreach iterm $tiles {
@@ -281,6 +280,10 @@ set port_place [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[
 set root [drive $clock_net [loads $clock_net] clock_root]
 set entry [drive $clock_net [loads $clock_net] clock_entry "" $port_place]
 set entry_net [[$entry findITerm Y] getNet]
+
+# Clock nets are cut into runs of at most repeat_distance. Runs of 80 um still
+# reached 60 to 100 ps of slew at SS on the global route's wires.
+set repeat_distance [expr {65 * [$block getDbUnitsPerMicron]}]
 
 # Tiles: a buffer at each pin, a buffer for each column on the line of its
 # pins, and a trunk where the channel between the columns crosses the middle
@@ -317,7 +320,8 @@ foreach column {west east} {
   }
 
   # A column buffer that drove all four tile buffers left 149 ps of slew at the
-  # far ones at SS, so each pair of rows gets a buffer between them.
+  # far ones at SS, so each pair of rows gets a buffer toward it, within the
+  # repeaters' distance of the column buffer.
   foreach half {south north} {
     set pair {}
     foreach iterm [loads $column_net] {
@@ -326,8 +330,9 @@ foreach column {west east} {
         lappend pair $iterm
       }
     }
-    drive $column_net $pair clock_tile_${column}_$half "" \
-      [list [expr {$column_x - 3000}] [expr {[tcl::mathop::+ {*}[lmap iterm $pair {lindex [$iterm getAvgXY] 2}]] / 2}]]
+    set offset [expr {[tcl::mathop::+ {*}[lmap iterm $pair {lindex [$iterm getAvgXY] 2}]] / 2 - $middle_y}]
+    set offset [expr {$offset < 0 ? max($offset, -0.95 * $repeat_distance) : min($offset, 0.95 * $repeat_distance)}]
+    drive $column_net $pair clock_tile_${column}_$half "" [list [expr {$column_x - 3000}] [expr {int($middle_y + $offset)}]]
   }
 }
 
@@ -338,7 +343,6 @@ foreach column {west east} {
 # way, one for each cluster of such loads, until no load is that far. A
 # repeater that would stand over a tile goes to the tile's nearest edge, since
 # the legalizer reaches about 27 um.
-set repeat_distance [expr {80 * [$block getDbUnitsPerMicron]}]
 
 proc outside_tiles {x y} {
   global block
@@ -390,7 +394,7 @@ proc repeat_long_net {net} {
       set x [expr {$x / [llength $cluster]}]
       set y [expr {$y / [llength $cluster]}]
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set fraction [expr {0.6 * $repeat_distance / max($distance, 1)}]
+      set fraction [expr {0.85 * $repeat_distance / max($distance, 1)}]
       set place [outside_tiles [expr {int($x + ($driver_x - $x) * $fraction)}] \
         [expr {int($y + ($driver_y - $y) * $fraction)}]]
       drive $net $cluster clock_repeat_$repeats "" $place
@@ -514,7 +518,9 @@ for {set round 0} {$round < 4} {incr round} {
   utl::info FLW 152 [format "round %d: top flops and SRAMs %.1f ps (%.1f to %.1f), tile flops %.1f ps at SS" \
     $round [expr {1e12 * $top_mean}] [expr {1e12 * [tcl::mathfunc::min {*}$top_times]}] \
     [expr {1e12 * [tcl::mathfunc::max {*}$top_times]}] [expr {1e12 * $tile_mean}]]
-  set steps [expr {int(abs($top_mean - $tile_mean) / $delay_step)}]
+  # to the nearest step: top flops left 12 ps ahead of the tiles' took some
+  # 2,000 more hold buffers, most on the tiles' inputs
+  set steps [expr {int(round(abs($top_mean - $tile_mean) / $delay_step))}]
   if {$steps == 0} {
     break
   }
