@@ -293,9 +293,12 @@ that passes through an SRAM rests on these views and is an estimate.
 Tile inputs
 ===========
 
-Each input of the lane tile carries a ``max_transition`` of 100 ps in the lane's Liberty views. The lane is
-closed with input transitions of 10 to 100 ps, setup at the slowest edge and hold at the fastest, and the
-top's flow repairs every net into a tile to that limit. Before this limit the lane's views gave setup and
+Each input of the lane tile carries a ``max_transition`` of 100 ps in the lane's Liberty views, whose setup
+and hold arcs at each input are computed for input transitions of 10 to 100 ps, setup at the slowest edge
+and hold at the fastest. The top's flow repairs every net into a tile to that limit, and the paths from a
+tile's inputs to its first registers are closed at that transition through the top's timing on the views.
+The lane's own sign-off constraints keep a ``BUFx4_ASAP7_75t_L`` driving cell on every input, since
+sign-off requires one. Before this limit the lane's views gave setup and
 hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
 flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
 timing (run ``spe_route``, commit 64ddbe5). No routed run with the new limit is recorded yet.

@@ -551,9 +551,11 @@ there. The result returns to the plane zone in the north-west, which is farther 
 feeder strip, and the top's part is larger than for the operands. In ``shift`` each lane port has 40% of
 the period each way, and the lane's outputs load 4 fF as the top's do.
 
-Every input of the lane is closed for an input transition of 10 to 100 ps, setup at the slowest edge and
-hold at the fastest, and the lane's timing views give each input a ``max_transition`` of 100 ps, so the
-top's repair holds every net into a tile to that limit. Before this limit the views gave setup and hold
+The lane's timing views compute the setup and hold arcs of every input for an input transition of 10 to
+100 ps, setup at the slowest edge and hold at the fastest, and give each input a ``max_transition`` of
+100 ps, so the top's repair holds every net into a tile to that limit and the top's timing closes each
+tile input path at it. The lane's own sign-off constraints keep a ``BUFx4_ASAP7_75t_L`` driving cell on
+every input, since sign-off requires one, and ``set_input_transition`` would not apply beside it. Before this limit the views gave setup and hold
 at each input for a sharp edge and hid the slow edge of the flag net that one buffer drove into four tiles,
 which made a tile's first cell take 453 ps in the flat timing of the run ``spe_route``. The flat timing across the hierarchy
 checks the real paths, skew included.
@@ -769,7 +771,7 @@ needs a reason from a report, a review or a failing test, given in its commit an
 
 What has changed after the freeze is the layout flow and the constraints:
 
-- The lane is closed for input transitions of 10 to 100 ps, and its timing views give each input a
+- The lane's timing views are computed for input transitions of 10 to 100 ps and give each input a
   ``max_transition`` of 100 ps (Port budgets).
 - The top's scan chains follow each tile into ``scan_out[k]`` instead of preceding it, so each tile's first
   scan input stays on ``scan_in[k]`` as in the RTL (Scan and clock gating).
