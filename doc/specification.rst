@@ -708,8 +708,12 @@ every output beat with the model's bit for bit.
    * - workload
      - A sustained multi-sweep run with halos on time and no backpressure. It prints
        ``FIGURE sweep_cycles`` and gives the activity for power.
-   * - random (seeds 1 and 2)
-     - Random gaps on all four links and random output backpressure.
+   * - random (seeds 1 and 2 in sign-off, 1 to 4 in ``make result-random``)
+     - Random gaps on all four links and random output backpressure. The run counts the beats offered and
+       accepted on each link and the beats sent and accepted on the output port. It fails unless every
+       offered beat is accepted, each link and the port move exactly the beats that the commands take and
+       send, and every point matches. LOAD takes 256 beats of xm, SEND sends 256, and each sweep of RUN takes
+       256 beats of every link and sends 256.
    * - alternate
      - Backpressure that alternates every cycle while every link sends every cycle.
    * - special
@@ -723,6 +727,11 @@ every output beat with the model's bit for bit.
    * - reset_core, reset_reg, reset_both
      - Each reset alone and both together at the minimum length, in mid-traffic and in every phase of a
        register request, with an access in the first cycle after the reset.
+
+``make result-random`` runs the random run at seeds 1 to 4 on the RTL and on the final netlists of both
+levels together, in Verilator with the kit's cell models and the project's SRAM models (record
+``result_random``). Each run moves 1,024 xm beats, 768 beats on each other link and 1,024 output beats, and
+compares 8,192 points.
 
 An array test outside sign-off (``tests/array/run.sh``) connects two elements in a ring through fabric
 queues on their x links, with the fabric's boundary beats on their y links. Every link has random gaps, and
