@@ -258,6 +258,60 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 9 (router), 0 (DRC)
      - 8,244.9
+   * - ``spe_closure`` trial, first tree
+     - spe
+     - global routing from the trial's placement, repeaters on runs over 80 um; 33 clock pins over 50 ps on the route's estimate
+     - +31.8
+     -
+     - +13.0
+     - 0
+     -
+     -
+   * - ``spe_closure`` trial, second tree
+     - spe
+     - global routing, SRAM groups and 65 um runs; 9 clock pins over 50 ps
+     - +26.4 (estimate again in one session)
+     -
+     - +9.6
+     - 0
+     -
+     -
+   * - ``spe_closure`` (``f351bef``)
+     - spe
+     - clock tree and repair, 2,470 delay buffers, 3,816 hold buffers
+     - +5.5
+     -
+     - +7.3
+     -
+     -
+     -
+   * - ``spe_closure``
+     - spe
+     - global routing and repair, 414 hold buffers, 12 tile pins over 100 ps
+     - +26.3
+     - 0
+     - +11.3
+     - 0
+     -
+     -
+   * - ``spe_closure``
+     - spe
+     - detailed routing, 43 min, 0 violations
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``spe_closure``
+     - spe
+     - repair on the routed database, incremental detailed routing stopped (connectivity breaks)
+     - -10.2 (extracted, before repair)
+     -
+     - +3.1
+     -
+     -
+     -
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -9,6 +9,18 @@ if {[info exists ::env(ROUTED)]} {
 global_connect
 check_placement -verbose
 
+# A net that keeps a port's name after the port was moved to another net (the
+# top's scan outputs, which now follow the last flop of each chain) would be
+# joined to that port in the netlist, so it takes a name of its own.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename [$bterm getName]_inside
+    utl::info FLW 190 "net [$bterm getName] renamed, since the port is on another net"
+  }
+}
+
 # the database and the DEF before extraction, which drops the router's patches
 write_db $out/6_final.odb
 write_def $out/6_final.def

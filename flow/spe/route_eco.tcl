@@ -93,22 +93,25 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
   }
 }
 close $stream
+# Detailed routing from the routed database, with only the changed nets' wires
+# removed, read zero-length segments on some 8,000 other nets (Error2: bp.y()
+# >= ep.y()), counted three million violations in its first pass and stopped on
+# a connectivity break. Every signal wire is therefore removed, the global
+# routes kept, and the whole design routed again.
 set rerouted 0
-foreach name [lsort -unique [concat $changed $leftovers]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+if {[llength $changed] || [llength $leftovers]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
 }
 utl::info FLW 180 "[llength $changed] nets changed by the repair, [llength [lsort -unique $leftovers]] in the router's violations, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $out/5_3_eco.congestion.rpt
 
-# Detailed routing takes about 34 GB here even with few nets to route, so it
-# runs only when a wire was removed.
+# Detailed routing takes about 30 GB here, so it runs only when the repair
+# changed a net.
 if {$rerouted == 0} {
   write_db $out/5_3_eco.odb
   exit
