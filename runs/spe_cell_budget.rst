@@ -296,3 +296,52 @@ and on a copy of the tree database (``build/cell_budget/bad/spe/4_cts.odb``) in 
 renamed from ``hold12984`` to ``holding12984``, a name that no stage gives::
 
     [ERROR FLW-0191] 1 cells match no origin, first {holding12984 (HB4xp67_ASAP7_75t_R)}
+
+On the layout of ``spe_closure``
+--------------------------------
+
+The same script on the final database of the run ``spe_closure`` (after the SRAM groups and the buffers
+beside the tiles were added to its classes, ``tile`` for ``tile_input_*`` and ``repeat`` among the tree's
+buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - 64ddbe5
+     - ``spe_closure``
+   * - synthesized logic
+     - 24,764
+     - 24,764
+   * - flops
+     - 10,431
+     - 10,431
+   * - clock gates and copies
+     - 804
+     - 793
+   * - clock tree buffers and stage pads
+     - 2,222
+     - 1,396
+   * - clock delay buffers
+     - 3,871
+     - 2,472
+   * - hold buffers
+     - 6,642
+     - 4,282
+   * - setup and slew repair buffers
+     - 5,507
+     - 8,882
+   * - port buffers
+     - 1,385
+     - 1,385
+   * - buffers beside the tiles
+     -
+     - 232
+   * - total
+     - 55,626
+     - 54,637
+
+With each SRAM a group of its own, the SRAMs no longer set the target: they take 18 delay buffers, and a
+gate region's chain now delays it by 52 to 68 ps at SS where it was 80 to 99 ps. Hold buffers into the SRAMs
+fell from 3,596 to 1,706. Repair for slew and setup grew by 3,375 buffers, most of them on the nets into
+the tiles, which the lane's views now hold to 100 ps.

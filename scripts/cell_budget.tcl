@@ -36,6 +36,7 @@ set origins {
   hold "hold buffers"
   repair "setup and slew repair buffers"
   port "port buffers"
+  tile "buffers beside the tiles"
 }
 proc origin {inst} {
   set name [$inst getName]
@@ -56,8 +57,9 @@ proc origin {inst} {
     foreach {pattern class} {
       {^hold[0-9]+$} hold
       {^(clock_delay_[0-9]+|delaybuf_[0-9]+_)$} delay
-      {^clock_(gate_[0-9]+_[0-9]+|free_[0-9]+|sram)_pad[0-9]+$} pad
-      {^(clock_(gate|free|sram|upper|root|entry|tile)|clkbuf_)} tree
+      {^clock_(gate_[0-9]+_[0-9]+|free_[0-9]+|sram|sram_\S+)_pad[0-9]+$} pad
+      {^(clock_(gate|free|sram|upper|root|entry|tile|repeat)|clkbuf_)} tree
+      {^tile_input_[0-9]+$} tile
       {^(input|output)[0-9]+$} port
       {^(place|wire|load_slew|max_cap|rebuffer)[0-9]+$} repair
     } {
@@ -368,7 +370,7 @@ proc group_of {inst} {
   }
   foreach {pattern group} {
     {^clock_free_[0-9]+_leaf_[0-9]+$} "free register leaves"
-    {^clock_sram$} "SRAM leaves"
+    {^clock_sram(_\S+_group)?$} "SRAM leaves"
     {^clock_tile_u_lane_[0-9]+$} "each tile's clock pin"
     {^clock_tile_trunk$} "tiles against the top's flops"
     {^clock_root$} "top's flops against the tiles"

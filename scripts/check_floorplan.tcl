@@ -206,7 +206,11 @@ set chain_number 0
 foreach {domain chains} $scan_domains {
   foreach chain $chains {
     lassign $chain head tail
-    set net [[$block findBTerm $head] getNet]
+    if {[string match */* $head]} {
+      set net [[[$block findInst [file dirname $head]] findITerm [file tail $head]] getNet]
+    } else {
+      set net [[$block findBTerm $head] getNet]
+    }
     set length 0
     set last ""
     while {1} {
