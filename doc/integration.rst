@@ -7,9 +7,8 @@ element exchanges halos with its four neighbours in x and y through the fabric, 
 router and is driven by a host through the register port. Its ports and registers are specified in the
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
-The top is not yet signed off. Figures below name the run and the layout commit that produced them, and
-the figures of the run ``spe_route`` (layout commit 64ddbe5) will be replaced by those of the closed
-layout.
+The top is not yet signed off. Figures below name the run and the layout commit that produced them; the
+last layout is that of the run ``spe_closure`` (commit b7bcad9).
 
 
 Pins
@@ -94,7 +93,7 @@ the ``clk`` pin to every flop and SRAM clock pin of the element, the tiles' flop
 clock with. The element's measured insertion, over all 26,420 clock pins of the flat design with extracted
 parasitics, is given below.
 
-.. list-table:: Flat insertion and skew, run ``spe_route``, layout commit 64ddbe5 (to be updated on the closed layout)
+.. list-table:: Flat insertion and skew, run ``spe_closure``, layout commit b7bcad9
    :header-rows: 1
    :widths: 10 22 12 12 22
 
@@ -104,15 +103,15 @@ parasitics, is given below.
      - Skew (ps)
      - Sign-off's mean arrival of ``clk`` (ps)
    * - SS
-     - 445.8 to 525.2
-     - 484.4
-     - 79.5
-     - 499.0
+     - 487.6 to 597.9
+     - 537.5
+     - 110.3
+     - 545.8
    * - FF
-     - 276.2 to 339.8
-     - 305.3
-     - 63.6
-     - 310.0
+     - 300.7 to 378.5
+     - 329.7
+     - 77.9
+     - 330.3
 
 The port budgets of the Interface, section Port timing, count from the mean clock arrival at the element's
 port registers. The router's registers that drive and take the halo links and the output port must be
@@ -266,16 +265,16 @@ tile, from its M5 pins to its cells.
      - Run, commit
    * - ``spe``
      - 2.2%
-     - 1.82% (12.7 mV)
+     - 1.74% (12.2 mV)
      - the bump points
-     - ``spe_route``, 64ddbe5
+     - ``spe_closure``, b7bcad9
    * - ``lane``
      - 0.8%
      - 0.21% (1.45 mV)
      - its M5 supply pins
      - ``lane_reroute`` sign-off, 61557ec
 
-The element draws 135.3 mW with the workload's activity in the run ``spe_route``, against the plan's
+The element draws 132.0 mW with the workload's activity in the run ``spe_closure``, against the plan's
 estimate of 150 to 200 mW. That figure counts the SRAMs at the 3 mW and 2 mW per macro of the requirements
 and is an estimate.
 
@@ -301,7 +300,8 @@ The lane's own sign-off constraints keep a ``BUFx4_ASAP7_75t_L`` driving cell on
 sign-off requires one. Before this limit the lane's views gave setup and
 hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
 flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
-timing (run ``spe_route``, commit 64ddbe5). No routed run with the new limit is recorded yet.
+timing (run ``spe_route``, commit 64ddbe5). With the limit, the views agree with flat timing within 12.4 ps on
+setup and 14.6 ps on hold at those pins (run ``result_flat``, layout commit b7bcad9).
 
 
 Hand-off views

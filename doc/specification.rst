@@ -60,7 +60,7 @@ move a count by half. The measured counts:
    * - ``spe``
      - 16,000
      - 37,588 of its own, 37,608 with the tiles and SRAMs
-     - 55,626 with the clock tree, repair buffers and taps (``spe_route``, commit 64ddbe5)
+     - 54,637 with the clock tree, repair buffers and taps (``spe_closure``, commit b7bcad9)
 
 The lane is under its estimate. The top is larger for three reasons. Its 10,431 flops matched the register
 inventory of about 10,000, but each ASAP7 flop has only an inverted output, so a register that feeds
@@ -481,9 +481,10 @@ most 595 ps, to match the router, and the skew over the whole element is at most
 insertion as at most 300 ps from the pin to each tile's clock pin and at most 250 ps inside a tile, with 45
 ps of margin. The routed tile takes 173.2 to 194.8 ps at SS (run ``lane_reroute``, commit 61557ec), so the
 top's tree reaches each tile's pin that much earlier than its own flops and SRAMs, and the split of 300 ps
-does not bind. Only the flat measurement shows the skew.
+does not bind. Only the flat measurement shows the skew. On the last layout the tiles' branch set the balance and the
+margin is negative at SS, which ``signoff/pending`` lists.
 
-.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_route``, commit 64ddbe5
+.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_closure``, commit b7bcad9
    :header-rows: 1
    :widths: 10 20 14 20
 
@@ -492,19 +493,19 @@ does not bind. Only the flat measurement shows the skew.
      - Skew (ps)
      - Margin to 595 ps (ps)
    * - SS
-     - 445.8 to 525.2
-     - 79.5
-     - 69.8
+     - 487.6 to 597.9
+     - 110.3
+     - -2.9
    * - FF
-     - 276.2 to 339.8
-     - 63.6
-     - 255.2
+     - 300.7 to 378.5
+     - 77.9
+     - 216.5
 
 IR drop shares
 --------------
 
 The static drop is within 3% on each rail. The drops of the two levels add, so the limit is split as 2.2%
-in the top and 0.8% inside a tile (Power). The run ``spe_route`` measured 1.82% in the top at the bump
+in the top and 0.8% inside a tile (Power). The run ``spe_closure`` measured 1.74% in the top at the bump
 points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pins.
 
 Port budgets
@@ -662,7 +663,7 @@ The static drop is within 3% on each rail, and because the drops of the two leve
 in the top and 0.8% inside a tile. The tile's share was set from the plan's estimate of its density, 1.5 to
 2 times the die's, which its rails carry only over the short path from the M5 straps to the cells. The top
 keeps the larger share for the longer path from the bumps through M9 to M5, which carries the whole
-element's current. With the workload's activity the run ``spe_route`` measured 135.3 mW for the element,
+element's current. With the workload's activity the run ``spe_closure`` measured 132.0 mW for the element,
 1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
 1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 

@@ -312,6 +312,33 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      -
      -
+   * - ``spe_closure``
+     - spe
+     - the same repair, every signal wire removed and the design routed again, 44 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``spe_closure`` (``b7bcad9``)
+     - spe
+     - final, extracted; 4 clock pins over 60 ps at SS, 32 slew misses
+     - -32.1
+     - -46.9
+     - +12.0
+     -
+     - 0
+     - 8,162.6
+   * - ``spe_closure``
+     - spe
+     - sign-off, SIGNOFF OPEN (slack, electrical), 27 passed
+     - -32.3
+     -
+     - +12.0
+     -
+     - 0 (router), 0 (DRC)
+     - 8,162.6
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -180,3 +180,29 @@ What the pass leaves: the repair stage's estimate on changed nets is the wire-lo
 buffers on ports cost the setup that it did not check on real wires; the buffers beside the tiles need
 ``set_dont_touch`` so that timing repair keeps them; and the tile path of the tree is 10 stages to the tiles'
 pins, which set the balance (tiles 540 ps against a top target of 508 ps at SS before it).
+
+Sign-off
+--------
+
+A first whole run on the final database gave SIGNOFF FAIL. ``structure`` found eight nets whose drivers can
+fight, ``scan_out[0]`` to ``[7]``: the chains had moved each port to the last top flop, the tile's scan output
+kept the net that bore the port's name, and the netlist then joined the two. The four-state run failed on the
+same netlist (``uwire "scan_out" must have a single driver, found (9)``). The finish now renames such a net,
+and the run was stopped. In it, ``equiv`` and ``lvs`` found nothing failing under their pending rows, so
+those rows went, with ``rtl``'s, and the later runs passed all three.
+
+The whole run on the renamed database, ``signoff run signoff/spe.toml --record``::
+
+    SIGNOFF OPEN spe (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup -32.3 ps at SS and hold +12.0 ps at FF, IR drop 1.74% at the bump points, DRC clean on the 174
+of 868 windows that the check draws, no router violation, LVS clean, 132.0 mW with the workload, and clock
+slew 33.6 ps at TT. The record check was left out in that run because ``--record`` wrote its 14 figures; the
+run before it had failed ``record`` on power, wire length and excepted endpoints, which changed with the
+layout.
+
+The own checks on the final results: four-state reset, scan flush (nine chains, 26,487 flops), SLVT
+(11.0% over both levels), outline, floorplan, channels, bump sources, read-to-write depth (21) and the
+array ring pass. Flat insertion and skew at SS, flat timing (the two port paths) and clock slew at SS on four
+pins miss, and ``signoff/pending`` lists them with their figures. ``make handoff`` read every LEF, Liberty
+and SDC view of both levels back (``HANDOFF READBACK PASS``).

@@ -9,78 +9,77 @@ times in the top (`spe`), which also holds twelve SRAMs.
 
 ![spe routed](runs/spe_final.png)
 
-The routed top, 273.3 x 308.1 um (run `spe_route` in `runs/README.rst`, commit 64ddbe5): halo banks and planes
-in the west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east, drawn from the top's
-GDS with the lane's own layout in each tile. The routed tile alone is `runs/lane_final.png`, and the placed
-top `runs/spe_placement.png`.
+The routed top, 273.3 x 308.1 um (run `spe_closure` in `runs/README.rst`, layout commit b7bcad9): halo banks
+and planes in the west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east, with cells
+coloured by kind and only the M6 and M7 wires drawn. The routed tile alone is `runs/lane_final.png`, and the
+placed top `runs/spe_placement.png`.
 
 ## Targets and results
 
-Figures marked *estimate* rest on the SRAMs' typical-only views or on a layout before extraction. The lane
-tile is signed off (SIGNOFF PASS, `runs/lane_reroute.rst`, commit 61557ec). The top is routed and has two whole
-sign-off runs, `signoff run signoff/spe.toml`, on the layout of commit 64ddbe5 (`runs/spe_route.rst`): the
-first gave SIGNOFF FAIL with 22 checks passed and seven failed, and with one constraint entry removed and
-every remaining miss listed in `signoff/pending`, the second gives SIGNOFF OPEN, 24 passed and six open
-(equiv, rtl, routing, lvs, slack, electrical). The top is not signed off. Top figures below come from those
-runs and that commit.
+The top is not signed off. Its last whole sign-off run, `signoff run signoff/spe.toml --record` on the layout
+of commit b7bcad9 (`runs/spe_closure.rst`), gives SIGNOFF OPEN: every check passes but setup (-32.1 ps at SS
+on two port paths) and slew (13 tile inputs over the lane views' 100 ps and 19 cell pins over 320 ps), both
+listed in `signoff/pending`. The project's own checks leave three misses open: flat insertion and skew at SS
+(597.9 ps and 110.3 ps), flat timing on the same two port paths, and clock slew at SS on four pins. The lane
+tile is signed off (SIGNOFF PASS, commit bf1a570, with the views that bound its inputs' transition). Figures
+marked *estimate* rest on the SRAMs' typical-only views.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe -26.0 ps on 16 clock-gate enables (sign-off, *estimate*); flat over both levels -101.8 ps on the stall paths into the east tiles | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +5.3 ps (sign-off); flat +1.0 ps | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
-| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | bench run `test=workload` | 0260bb2 |
-| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all ten runs | 0260bb2 |
-| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass (seeds 1 and 2, and alternating backpressure) | bench runs `random`, `alternate` | 0260bb2 |
-| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 445.8 to 525.2 ps at SS, 276.2 to 339.8 ps at FF (flat) | `spe_route` | 64ddbe5 |
-| clock skew over the flat design | 100 ps | 79.5 ps at SS, 63.6 ps at FF | `spe_route` | 64ddbe5 |
-| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 29.2 ps; at SS the lane's worst is 48.3 ps and 34 pins of the top's tree exceed 60 ps (worst 149.2 ps) | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.82% at the bump points | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
-| SLVT share | 28% of cells | lane 14.0%, spe 1.4%, the top and eight tiles 10.9% (final) | `spe_route` | 64ddbe5 |
-| channels between tiles | 12 um | 10.794 um | `spe_route` | 64ddbe5 |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_route` | 64ddbe5 |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe -32.3 ps on 2 port paths from `halo_xp_valid` (sign-off, *estimate*); flat over both levels -23.3 ps on the same two paths, every stall and operand path met (worst +11.4 ps) | `lane_signoff`; `spe_closure`, `result_flat` | bf1a570; b7bcad9 |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +12.0 ps (sign-off); flat +3.7 ps | `lane_signoff`; `spe_closure`, `result_flat` | bf1a570; b7bcad9 |
+| the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 12.4 ps (the views lower), hold within 14.6 ps (the views higher), at SS and FF | `result_flat` | b7bcad9 |
+| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | b7bcad9 |
+| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | b7bcad9 |
+| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists of 64ddbe5: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | d9c77ba |
+| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 487.6 to 597.9 ps at SS (miss), 300.7 to 378.5 ps at FF (flat) | `spe_closure` | b7bcad9 |
+| clock skew over the flat design | 100 ps | 110.3 ps at SS (miss), 77.9 ps at FF | `spe_closure` | b7bcad9 |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 33.6 ps; at SS the lane's worst is 48.3 ps and 4 pins of the top's tree exceed 60 ps (worst 87.1 ps, against 34 pins and 149.2 ps before) | `lane_signoff`; `spe_closure` | bf1a570; b7bcad9 |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.74% at the bump points | `lane_signoff`; `spe_closure` | bf1a570; b7bcad9 |
+| SLVT share | 28% of cells | lane 14.0%, spe 1.6%, the top and eight tiles 11.0% (final) | `spe_closure` | b7bcad9 |
+| channels between tiles | 12 um | 10.794 um | `spe_closure` | b7bcad9 |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_closure` | b7bcad9 |
+| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_closure` | bf1a570; b7bcad9 |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (planned) | lane 21,844 routed; top 37,588 synthesized, 55,626 placed with the tree, repair and taps; 189,567 over both levels | `lane_signoff`, `spe_route` | 61557ec, 64ddbe5 |
-| DRC and LVS | clean | lane clean; spe DRC clean, 9 router violations and 3 shorts to VDD | `lane_signoff`; `spe_route` | 61557ec; 64ddbe5 |
-| power with the workload | 150 to 200 mW (plan) | 135.3 mW (sign-off) | `spe_route` | 64ddbe5 |
-| fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | 101ce2b |
-| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run --only mutants` | 59731a9 |
-| line and branch coverage | 90% | spe 100% and 100% | `signoff run --only coverage` | 2defb84 |
+| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,637 placed with the tree, repair and taps | `lane_signoff`, `spe_closure`, `spe_cell_budget` | bf1a570, b7bcad9 |
+| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, no router violation, LVS clean | `lane_signoff`; `spe_closure` | bf1a570; b7bcad9 |
+| power with the workload | 150 to 200 mW (plan) | 132.0 mW (sign-off, *estimate*) | `spe_closure` | b7bcad9 |
+| fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | c990603 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | b7bcad9; bf1a570 |
+| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | b7bcad9 |
+
+The cell counts are estimates in the requirements, and the locked counts (lane 52,000, spe 32,000) are a
+ceiling at twice each estimate, since synthesis settings alone move the count by half. The top is larger
+than its estimate because each ASAP7 flop has only an inverted output, the halo selects were not counted in
+the plan, and the clock tree's delay buffers and the hold and repair buffers come on top
+(`runs/first_synthesis.rst`, `runs/spe_cell_budget.rst`).
 
 ## Closed and open
 
-RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. The first full
-pass through layout and sign-off called for no RTL change (`runs/spe_route.rst`). A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. Neither full pass
+through layout and sign-off called for an RTL change. A later RTL change needs a reason from a report or a
+failing test.
 
 Closed: the specification, interface, design review and integration notes; the bit-exact model and its
-generated cases; the RTL of both levels at full size; the testbench with ten runs, passing
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, with coverage in CI; the two-element
-array test; the constraints by mode for both levels; both levels through routing, GDS and hand-off views
-(LEF, Liberty at SS, FF and typical written one corner a session, netlist, SPEF); the lane's whole sign-off
-run, SIGNOFF PASS; the top's whole sign-off run, recorded with every miss; flat insertion and skew within
-their limits; the scan flush of both levels' final netlists (the top's nine chains hold all 26,487 flops of
-the top and its tiles); the four-state reset, SLVT, outline, channel, floorplan, bump source and read-to-write checks
-on the final results.
+generated cases; the RTL of both levels at full size; the testbench, passing sign-off's bench, gate
+simulation, coverage and mutants at both levels; the random run at four seeds on the RTL and on both
+levels' netlists (`make result-random`); the two-element array test; the constraints by mode for both
+levels; both levels through routing, GDS and hand-off views; the lane's whole sign-off run, SIGNOFF PASS; the
+top's sign-off checks of equivalence, RTL, structure, routing, DRC, LVS, IR drop and power; flat timing of
+every stall and operand path at SS and FF in both modes, and the tiles' views within 15 ps of it
+(`runs/result_flat.rst`); the scan flush of both levels' final netlists (the top's nine chains hold all 26,487
+flops, each tile's chains ahead of the top's on chains 0 to 7); the four-state reset, SLVT, outline, channel,
+floorplan, bump source and read-to-write checks on the final results. `make handoff` collects and reads back
+the hand-off views (`runs/handoff.rst`, run on the layout of 64ddbe5).
 
-Open, each in `signoff/pending` with its figure:
-- Flat timing over both levels misses setup at SS by 101.8 ps on the stall paths from the core reset
-  synchronizer's output into the flag copies of the east tiles, and by 27.9 ps on two operand bits into
-  `u_lane_1`. One buffer drives the flag net of four tiles, and its slow edge makes each tile's first cell
-  take up to 453 ps, which the lane's scalar input constraints do not show to the top (timed through the
-  views, the top saw at most 26 ps). The fix is a driver for each tile's flag inputs, in the layout.
-- The top misses setup by 26.0 ps at SS on 16 clock-gate enables, and 44 data pins exceed the 320 ps
-  transition at SS; neither is repaired on the routed database yet.
-- 34 pins on the long upper nets of the top's tree exceed 60 ps of clock slew at SS (sign-off's TT figure,
-  29.2 ps, passes).
-- 9 router violations: six M4 spacings at the lowest read pin of halo banks stacked without a gap, and
-  three shorts of signal nets to VDD straps at the top edge of tiles 4 and 5 (also an LVS short).
-- `equiv` and `rtl` find the eight tiles' `scan_in[0]` rewired by the top's chains, which run ahead of
-  each tile; [[inserted]] names ports only.
-The locked cell counts (lane 52,000, spe 32,000) are a ceiling at twice each level's estimate, since
-synthesis settings alone move the count by half; the requirements' 26,000 and 16,000 are estimates. The top
-is larger than its estimate (37,588 cells at synthesis) because each ASAP7 flop has only an inverted output,
-the halo selects were not counted in the plan, and the clock tree and hold buffers come on top
-(`runs/first_synthesis.rst`).
+Open, each in `signoff/pending` with its figure and cause:
+- Setup misses by 32.1 ps at SS (flat 23.3 ps) on two paths from the port `halo_xp_valid`, through two hold
+  buffers that the repair on the routed database added on the port's input.
+- 13 tile inputs exceed the lane views' 100 ps transition at SS, and 19 cell pins the kit's 320 ps, on the
+  coefficient nets into `u_lane_7`, whose buffers beside the tile the repair after placement removed.
+- Flat insertion reaches 597.9 ps at SS (limit 595) and skew 110.3 ps (limit 100): the tiles' branch of the
+  tree set the balance.
+- Four pins of the top's tree exceed 60 ps of clock slew at SS (worst 87.1 ps).
 
 ## Building and testing
 
@@ -96,6 +95,8 @@ Yosys with its built-in slang reader, Verilator, Icarus Verilog, KLayout, the OR
 | `make lane-signoff` | `signoff run signoff/lane.toml` on the routed lane |
 | `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS, hand-off views and `signoff run signoff/spe.toml` (after the lane's) |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at both levels, the own checks on the final results (`scripts/signoff_checks.sh`: flat timing, flat insertion and skew, scan flush, four-state reset, SLVT, outline, channels, floorplan, bump sources, read-to-write depth, clock slew at SS) and each own check on its bad input (`tests/checks/run.sh`); it exits non-zero on any miss that `signoff/pending` does not list |
+| `make result-random` | the random run at seeds 1 to 4 on the RTL and on both levels' final netlists (`LANE_NETLIST`, `SPE_NETLIST`), printing each run's link and output-port beat counts, the points compared and the first mismatch; it fails on any mismatch, miscount, missing count line, simulator error or time-out |
+| `make handoff` | both levels' GDS, LEF, netlists, Liberty and SPEF at SS and FF and every mode's SDC in `build/handoff/` with `manifest.txt` and `SHA256SUMS`, each LEF, Liberty and SDC read back once (`readback/summary.txt`); `make handoff-bad-inputs` then runs each readback on a spoiled view |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from fixed seeds |
 
 Every stage writes its database under `build/flow/<level>/` and reruns when the content of its inputs
