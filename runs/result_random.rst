@@ -179,8 +179,37 @@ netlists, and the target failed as it should.
 What was not run
 ----------------
 
-The gate runs use the netlists of the snapshot at commit ``64ddbe5``, not the closed layout. They must be
-repeated with the default paths (``build/flow/lane/final/lane.v`` and ``build/flow/spe/final/spe.v``) once
-both levels are rebuilt. The gate runs have no delays, so they check the function of the netlists and not
+The runs above use the netlists of the snapshot at commit ``64ddbe5``. The gate runs have no delays, so they check the function of the netlists and not
 their timing, and Verilator is a two-state simulator, so no unknown value is checked here (the four-state reset
 check covers that). Other bench runs (``alternate`` among them) are not part of this target.
+
+On the layout of ``spe_closure``
+--------------------------------
+
+``make result-random`` with the default paths, on the final netlists of the lane (commit bf1a570) and of the
+top (layout commit b7bcad9), at commit d47c0ab: 8 passed, 0 failed, the gate bench built in 185 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - xm, offered and accepted
+     - xp, ym, yp, each
+     - Output, sent and accepted
+     - Points, mismatched
+     - Cycles
+   * - RTL
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 5,290, 5,929, 5,514, 4,986
+   * - Netlists
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 4,964, 6,692, 5,868, 5,054

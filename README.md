@@ -31,7 +31,7 @@ marked *estimate* rest on the SRAMs' typical-only views.
 | the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 12.4 ps (the views lower), hold within 14.6 ps (the views higher), at SS and FF | `result_flat` | b7bcad9 |
 | sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | b7bcad9 |
 | plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | b7bcad9 |
-| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists of 64ddbe5: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | d9c77ba |
+| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | d47c0ab, layout b7bcad9 |
 | clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 487.6 to 597.9 ps at SS (miss), 300.7 to 378.5 ps at FF (flat) | `spe_closure` | b7bcad9 |
 | clock skew over the flat design | 100 ps | 110.3 ps at SS (miss), 77.9 ps at FF | `spe_closure` | b7bcad9 |
 | clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 33.6 ps; at SS the lane's worst is 48.3 ps and 4 pins of the top's tree exceed 60 ps (worst 87.1 ps, against 34 pins and 149.2 ps before) | `lane_signoff`; `spe_closure` | bf1a570; b7bcad9 |
