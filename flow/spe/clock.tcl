@@ -19,8 +19,13 @@ set upper_size 6
 # so a leaf is also split while its loads span more than this.
 set leaf_span [expr {25 * [$block getDbUnitsPerMicron]}]
 
-# the lane's insertion from its clock pin at SS, midway in its final report's 173 to 195 ps
-set lane_insertion 184e-12
+# The lane's insertion from its clock pin at SS. Alone, behind its constraints'
+# BUFx4, the final lane reads 168.9 to 199.1 ps, mean 180.2; in the flat timing
+# of the closed top (spe_closure), behind a BUFx12 beside the pin, its flops
+# came 149 to 187 ps after the pin, about 19 ps earlier, so the mean used here
+# is 161 ps. With 184 ps the top's flops were delayed to meet tiles that came
+# earlier than the balance assumed.
+set lane_insertion 161e-12
 set delay_step 20e-12
 
 proc centre {iterm} {
@@ -286,10 +291,14 @@ set entry_net [[$entry findITerm Y] getNet]
 set repeat_distance [expr {65 * [$block getDbUnitsPerMicron]}]
 
 # Tiles: a buffer at each pin, a buffer for each column on the line of its
-# pins, and a trunk where the channel between the columns crosses the middle
-# row channel, so that every leg runs in a channel. A trunk at the pins'
-# centroid stood inside a tile, and its legs to the west column came 60 ps
-# late once routed.
+# pins, and a trunk in the middle row channel, midway between the two column
+# buffers, so that both legs run in that channel and have the same length. A
+# trunk at the pins' centroid stood inside a tile, and its legs to the west
+# column came 60 ps late once routed. A trunk beside the east column
+# (spe_closure) gave the west leg 80 um and a repeater against 2 um east, and
+# on the extracted wires the west tiles' pins came 25 to 72 ps after the east
+# tiles' (378 to 411 against 338 to 353 ps at SS), which the delay buffers set
+# on the placement estimate did not make up.
 set pin_xs {}
 set pin_ys {}
 foreach iterm $tiles {
@@ -303,8 +312,48 @@ set middle_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$p
 foreach iterm $tiles {
   $iterm connect $entry_net
 }
-set tile_trunk [drive $entry_net $tiles clock_tile_trunk "" [list [expr {$east_x - 5000}] $middle_y]]
+set tile_trunk [drive $entry_net $tiles clock_tile_trunk "" [list [expr {($west_x + $east_x) / 2 - 3000}] $middle_y]]
 set trunk_net [[$tile_trunk findITerm Y] getNet]
+
+# The trunk's feed runs from the entry north beside the west column, where the
+# column buffer stands, and east along the middle row channel, in equal runs of
+# at most 0.85 of the repeat distance. Left to the general repeaters, its
+# repeaters fell on the tiles and were moved to their edges in short hops, six
+# buffers ahead of the trunk.
+lassign [centre [$tile_trunk findITerm A]] trunk_x trunk_y
+lassign [centre [$entry findITerm A]] entry_x entry_y
+set corner_x [expr {$west_x - 3000}]
+set legs [list [list $entry_x $entry_y] [list $corner_x $entry_y] [list $corner_x $trunk_y] [list $trunk_x $trunk_y]]
+set length 0
+for {set leg 1} {$leg < [llength $legs]} {incr leg} {
+  lassign [lindex $legs [expr {$leg - 1}]] x0 y0
+  lassign [lindex $legs $leg] x1 y1
+  incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set runs [expr {int(ceil($length / (0.85 * $repeat_distance)))}]
+set feeds {}
+for {set run 1} {$run < $runs} {incr run} {
+  set left [expr {$length * $run / $runs}]
+  for {set leg 1} {$leg < [llength $legs]} {incr leg} {
+    lassign [lindex $legs [expr {$leg - 1}]] x0 y0
+    lassign [lindex $legs $leg] x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $span} {
+      set fraction [expr {$span > 0 ? double($left) / $span : 0}]
+      lappend feeds [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+      break
+    }
+    set left [expr {$left - $span}]
+  }
+}
+set load [$tile_trunk findITerm A]
+set index [llength $feeds]
+foreach place [lreverse $feeds] {
+  incr index -1
+  set feed [drive $entry_net [list $load] clock_tile_feed_$index "" $place]
+  set load [$feed findITerm A]
+}
+utl::info FLW 157 [format "tile trunk fed over %.1f um by %d buffers" [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $feeds]]
 foreach column {west east} {
   set column_x [set ${column}_x]
   set column_tiles [lmap iterm $tiles {
@@ -395,6 +444,12 @@ proc repeat_long_net {net} {
       set y [expr {$y / [llength $cluster]}]
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       set fraction [expr {0.85 * $repeat_distance / max($distance, 1)}]
+      # A cluster whose centre lies within reach while one of its loads does not
+      # gets its repeater at the centre; placed toward the driver, it stood on
+      # the driver itself and the net was cut again without end.
+      if {$fraction >= 1} {
+        set fraction 0
+      }
       set place [outside_tiles [expr {int($x + ($driver_x - $x) * $fraction)}] \
         [expr {int($y + ($driver_y - $y) * $fraction)}]]
       drive $net $cluster clock_repeat_$repeats "" $place
@@ -533,6 +588,22 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 153 [format "clock tree of %d gates with %d copies, %d free registers, %d tiles, %d upper levels, %d delay buffers" \
   [llength $gates] $copies [llength $registers] [llength $tiles] $depth $delays]
+
+# The long nets of the tree take twice the layers' spacing. In spe_closure the
+# west tile column's net ran on M7 beside signal wires and read 29.8 fF, of
+# which 22.3 fF was coupling to them, against 11.0 fF with none for the same
+# length on M5 at the east column, and its tiles' pins came late. The rule goes
+# on the nets of the entry, the root, the repeaters, the tiles' branch and the
+# upper levels; leaves and gate copies drive short nets and keep the default.
+create_ndr -name clock_trunk -spacing *2 -width *1
+set ruled 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(entry|root|repeat_[0-9]+|tile_.*|upper_[0-9]+_[0-9]+)$} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+    incr ruled
+  }
+}
+utl::info FLW 156 "$ruled clock nets with twice the spacing"
 
 # Restitch the core clock's chains by clock arrival. Stitched by location at
 # global placement, the chains hopped between groups that the tree reaches up
@@ -694,6 +765,13 @@ restitch $core_tails
 # Hold buffers (HB1xp67 to HB4xp67, barred with the other xp cells) give a
 # scan hop its delay in one cell where BUFx2 takes several.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+
+# The repair after the tree removes no buffer, so that the buffers beside the
+# tiles stay (see the top's placement repair).
+rename repair_timing repair_timing_default
+proc repair_timing {args} {
+  repair_timing_default {*}$args -skip_buffer_removal
+}
 
 # Every one of the top's flops is on a scan chain, and the chains' hops
 # between clock groups need hold buffers. At the default 20% of the cells,

@@ -56,7 +56,12 @@ estimate_parasitics -placement
 
 # slew, load and fanout first, then setup with ideal clocks
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+# Timing repair's unbuffer move took out 4 of the 236 buffers beside the tiles
+# in spe_closure, and the coefficient pins of u_lane_7 then saw up to 383 ps of
+# slew against the view's 100 ps. The top's timing repair therefore removes no
+# buffer, here and in the later stages. (With the buffers set dont_touch,
+# repair_design stopped: RSZ-3006, no buffer before their loads.)
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
 # The channels' soft blockages let global placement spill a few feeder registers
 # into a channel's west mouth. Move each logic cell found in a channel to the

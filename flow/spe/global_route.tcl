@@ -21,14 +21,16 @@ proc detailed_placement {args} {
 
 # Setup on the global route's estimate came out 37 ps better than on the
 # extracted layout (+10.8 against -26.0 ps at SS, on clock-gate enables behind
-# chains of small buffers), so the top's repair here keeps a setup margin.
+# chains of small buffers), so the top's repair here keeps a setup margin. It
+# removes no buffer, so that the buffers beside the tiles stay (see the top's
+# placement repair).
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
   set index [lsearch -exact $args -setup_margin]
   if {$index >= 0} {
     lset args [expr {$index + 1}] 30
   }
-  repair_timing_default {*}$args
+  repair_timing_default {*}$args -skip_buffer_removal
 }
 
 source flow/lib/global_route.tcl
