@@ -42,7 +42,7 @@ place, ``sdc`` failed: ``no set_driving_cell for both edges, min and max``). The
 netlist and LEF and passed sign-off again with the new views (SIGNOFF PASS, 28 passed).
 
 In the top, every net into more than one tile gets a buffer beside each tile's pins before the first
-repair (236 buffers on 118 nets), and repair then holds each pin to the view's limit. On the trial, the
+repair (236 buffers on 118 nets on the trial, 232 on 116 in the full run), and repair then holds each pin to the view's limit. On the trial, the
 placement stage's repair found 1,162 slew violations and inserted 1,533 buffers, and setup after it was
 +24.5 ps with ideal clocks.
 
@@ -171,14 +171,17 @@ the whole design routed again in 44 minutes with no violation.
 
 Both setup misses run from the port ``halo_xp_valid``, 445 ps after the mean clock arrival, through two hold
 buffers (104 ps together) that the repair stage added on the port's input, into the link's occupancy count.
-The slew misses are the coefficient inputs of ``u_lane_7`` and buffers on the long nets that feed them: the
-repair after placement removed those nets' buffers beside the tile (232 of the 236 remain), and the wire
-buffers that replaced them stand in the feeder strip, 86 um from the tile's pins. The four clock pins are
+The slew misses are the coefficient inputs of ``u_lane_7`` and buffers on the long nets that feed them, whose
+wire buffers stand in the feeder strip, 86 um from the tile's pins. (This record first gave the cause as the
+repair after placement removing four of 236 buffers beside the tiles. The record ``spe_balance`` corrects it:
+the stage made 232 buffers on 116 nets in the full run and kept all of them; the coefficient nets had been
+buffered by global placement's repair before that step, one placement buffer to each tile's pin, so they got
+none beside the tiles, and the route from the strip runs around the west tile.) The four clock pins are
 ``clock_tile_u_lane_6/A`` (87.1 ps) and three upper buffers (63.6 to 67.7 ps).
 
 What the pass leaves: the repair stage's estimate on changed nets is the wire-load model, and its hold
-buffers on ports cost the setup that it did not check on real wires; the buffers beside the tiles need
-``set_dont_touch`` so that timing repair keeps them; and the tile path of the tree is 10 stages to the tiles'
+buffers on ports cost the setup that it did not check on real wires; the coefficient nets into the east
+tiles need buffers beside the tiles and in the channels (see the correction above and ``spe_balance``); and the tile path of the tree is 10 stages to the tiles'
 pins, which set the balance (tiles 540 ps against a top target of 508 ps at SS before it).
 
 Sign-off

@@ -766,8 +766,8 @@ restitch $core_tails
 # scan hop its delay in one cell where BUFx2 takes several.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 
-# The repair after the tree removes no buffer, so that the buffers beside the
-# tiles stay (see the top's placement repair).
+# The repair after the tree removes no buffer, like every timing repair of the
+# top (see the top's placement repair).
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
   repair_timing_default {*}$args -skip_buffer_removal

@@ -56,11 +56,13 @@ estimate_parasitics -placement
 
 # slew, load and fanout first, then setup with ideal clocks
 repair_design -slew_margin 20 -cap_margin 20
-# Timing repair's unbuffer move took out 4 of the 236 buffers beside the tiles
-# in spe_closure, and the coefficient pins of u_lane_7 then saw up to 383 ps of
-# slew against the view's 100 ps. The top's timing repair therefore removes no
-# buffer, here and in the later stages. (With the buffers set dont_touch,
-# repair_design stopped: RSZ-3006, no buffer before their loads.)
+# The top's timing repair removes no buffer, here and in the later stages, so
+# that it cannot take out the buffers beside the tiles. (It was set when the
+# slew at u_lane_7's coefficient pins was read as four such buffers removed;
+# spe_balance found 232 made and 232 kept in spe_closure too, and those nets had
+# been buffered by global placement before this step, so none of them was ever
+# there. With the buffers set dont_touch, repair_design stopped: RSZ-3006, no
+# buffer before their loads.)
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
 # The channels' soft blockages let global placement spill a few feeder registers

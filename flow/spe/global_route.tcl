@@ -21,9 +21,9 @@ proc detailed_placement {args} {
 
 # Setup on the global route's estimate came out 37 ps better than on the
 # extracted layout (+10.8 against -26.0 ps at SS, on clock-gate enables behind
-# chains of small buffers), so the top's repair here keeps a setup margin. It
-# removes no buffer, so that the buffers beside the tiles stay (see the top's
-# placement repair).
+# chains of small buffers), so the top's repair here keeps a setup margin. Like
+# every timing repair of the top it removes no buffer (see the top's placement
+# repair).
 rename repair_timing repair_timing_default
 proc repair_timing {args} {
   set index [lsearch -exact $args -setup_margin]
