@@ -8,7 +8,7 @@ router and is driven by a host through the register port. Its ports and register
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
 The top is not yet signed off. Figures below name the run and the layout commit that produced them; the
-last layout is that of the run ``spe_closure`` (commit b7bcad9).
+last layout is that of the run ``spe_balance`` (commit 8fbc937).
 
 
 Pins
@@ -93,7 +93,7 @@ the ``clk`` pin to every flop and SRAM clock pin of the element, the tiles' flop
 clock with. The element's measured insertion, over all 26,420 clock pins of the flat design with extracted
 parasitics, is given below.
 
-.. list-table:: Flat insertion and skew, run ``spe_closure``, layout commit b7bcad9
+.. list-table:: Flat insertion and skew, run ``spe_balance``, layout commit 8fbc937
    :header-rows: 1
    :widths: 10 22 12 12 22
 
@@ -101,17 +101,17 @@ parasitics, is given below.
      - Insertion (ps)
      - Mean (ps)
      - Skew (ps)
-     - Sign-off's mean arrival of ``clk`` (ps)
+     - Mean arrival of ``clk`` for the port budgets (ps), hand-off readback
    * - SS
-     - 487.6 to 597.9
-     - 537.5
-     - 110.3
-     - 545.8
+     - 470.2 to 532.6
+     - 500.9
+     - 62.4
+     - 502.8
    * - FF
-     - 300.7 to 378.5
-     - 329.7
-     - 77.9
-     - 330.3
+     - 288.7 to 324.6
+     - 304.4
+     - 35.9
+     - 305.6
 
 The port budgets of the Interface, section Port timing, count from the mean clock arrival at the element's
 port registers. The router's registers that drive and take the halo links and the output port must be
@@ -265,16 +265,16 @@ tile, from its M5 pins to its cells.
      - Run, commit
    * - ``spe``
      - 2.2%
-     - 1.74% (12.2 mV)
+     - 1.73% (12.1 mV)
      - the bump points
-     - ``spe_closure``, b7bcad9
+     - ``spe_balance``, 8fbc937
    * - ``lane``
      - 0.8%
      - 0.21% (1.45 mV)
      - its M5 supply pins
      - ``lane_reroute`` sign-off, 61557ec
 
-The element draws 132.0 mW with the workload's activity in the run ``spe_closure``, against the plan's
+The element draws 131.8 mW with the workload's activity in the run ``spe_balance``, against the plan's
 estimate of 150 to 200 mW. That figure counts the SRAMs at the 3 mW and 2 mW per macro of the requirements
 and is an estimate.
 
@@ -301,7 +301,7 @@ sign-off requires one. Before this limit the lane's views gave setup and
 hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
 flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
 timing (run ``spe_route``, commit 64ddbe5). With the limit, the views agree with flat timing within 12.4 ps on
-setup and 14.6 ps on hold at those pins (run ``result_flat``, layout commit b7bcad9).
+setup and 17.6 ps on hold at those pins (run ``result_flat``, layout commit 8fbc937).
 
 
 Hand-off views

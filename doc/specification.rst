@@ -60,7 +60,7 @@ move a count by half. The measured counts:
    * - ``spe``
      - 16,000
      - 37,588 of its own, 37,608 with the tiles and SRAMs
-     - 54,637 with the clock tree, repair buffers and taps (``spe_closure``, commit b7bcad9)
+     - 54,412 with the clock tree, repair buffers and taps (``spe_balance``, commit 8fbc937)
 
 The lane is under its estimate. The top is larger for three reasons. Its 10,431 flops matched the register
 inventory of about 10,000, but each ASAP7 flop has only an inverted output, so a register that feeds
@@ -481,10 +481,11 @@ most 595 ps, to match the router, and the skew over the whole element is at most
 insertion as at most 300 ps from the pin to each tile's clock pin and at most 250 ps inside a tile, with 45
 ps of margin. The routed tile takes 173.2 to 194.8 ps at SS (run ``lane_reroute``, commit 61557ec), so the
 top's tree reaches each tile's pin that much earlier than its own flops and SRAMs, and the split of 300 ps
-does not bind. Only the flat measurement shows the skew. On the last layout the tiles' branch set the balance and the
-margin is negative at SS, which ``signoff/pending`` lists.
+does not bind. Only the flat measurement shows the skew. In the run ``spe_closure`` the tiles' pins came 72
+ps apart on the extracted wires, and flat insertion reached 597.9 ps with 110.3 ps of skew at SS; the tree of
+the run ``spe_balance`` and its balance on the routed wires brought them within the limits.
 
-.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_closure``, commit b7bcad9
+.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_balance``, commit 8fbc937
    :header-rows: 1
    :widths: 10 20 14 20
 
@@ -493,19 +494,19 @@ margin is negative at SS, which ``signoff/pending`` lists.
      - Skew (ps)
      - Margin to 595 ps (ps)
    * - SS
-     - 487.6 to 597.9
-     - 110.3
-     - -2.9
+     - 470.2 to 532.6
+     - 62.4
+     - 62.4
    * - FF
-     - 300.7 to 378.5
-     - 77.9
-     - 216.5
+     - 288.7 to 324.6
+     - 35.9
+     - 270.4
 
 IR drop shares
 --------------
 
 The static drop is within 3% on each rail. The drops of the two levels add, so the limit is split as 2.2%
-in the top and 0.8% inside a tile (Power). The run ``spe_closure`` measured 1.74% in the top at the bump
+in the top and 0.8% inside a tile (Power). The run ``spe_balance`` measured 1.73% in the top at the bump
 points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pins.
 
 Port budgets
@@ -641,13 +642,19 @@ mean arrival.
 The top's tree is built by its own script. Each clock gate's flops are split into regions of at most 20 um,
 and each region has its own copy of the gate, with a subtree of leaves and buffer levels below it. Every
 group (gate copy, free registers, SRAMs) has the same number of stages, and delay buffers bring the groups'
-mean arrivals together. The tiles' clock pins are reached through a trunk and column buffers in the channels,
-early enough that the tiles' flops meet the top's.
+mean arrivals together. The tiles' clock pins are reached through a trunk in the middle row channel, midway
+between a buffer for each tile column, so that the two legs have the same length; the trunk's feed runs from
+the entry north beside the west column and east along that channel. Below each column buffer a buffer for
+each pair of rows drives one buffer beside each tile's pin. The tree's long nets take twice the layers'
+spacing, which keeps signal wires from coupling onto them. The balance takes the tiles' flops at 161 ps after
+their pin at SS, as the flat timing of the closed layout measured them, and the repair on the routed
+database brings the tiles' pins together again on the extracted wires.
 
 The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
-corner and mode. At SS the lane's worst pin is 48.3 ps, and 34 pins on the long upper nets of the top's
-tree exceed the limit, the worst at 149.2 ps (run ``spe_route``).
+corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.5 ps (run ``spe_balance``); the
+first routed top had 34 pins over the limit on the long upper nets of its tree, the worst at 149.2 ps (run
+``spe_route``).
 
 
 Power
@@ -663,7 +670,7 @@ The static drop is within 3% on each rail, and because the drops of the two leve
 in the top and 0.8% inside a tile. The tile's share was set from the plan's estimate of its density, 1.5 to
 2 times the die's, which its rails carry only over the short path from the M5 straps to the cells. The top
 keeps the larger share for the longer path from the bumps through M9 to M5, which carries the whole
-element's current. With the workload's activity the run ``spe_closure`` measured 132.0 mW for the element,
+element's current. With the workload's activity the run ``spe_balance`` measured 131.8 mW for the element,
 1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
 1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 

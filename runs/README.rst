@@ -339,6 +339,60 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 0 (DRC)
      - 8,162.6
+   * - ``spe_balance`` (``8fbc937``)
+     - spe
+     - clock tree and repair, trunk midway, 2,464 delay buffers, 3,840 hold buffers
+     - +0.2
+     -
+     - +9.5
+     -
+     -
+     -
+   * - ``spe_balance``
+     - spe
+     - global routing and repair, 438 slew buffers, 107 hold buffers; tile pins 348.8 to 358.0 ps at SS on the estimate
+     - +30.4
+     -
+     - +14.8
+     - 0
+     -
+     -
+   * - ``spe_balance``
+     - spe
+     - detailed routing, 98 min (spacing rule on 265 clock nets)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``spe_balance``
+     - spe
+     - repair on the routed database: 8 clock delay buffers, 18 buffers at tile inputs, 32 slew buffers, no hold buffer; every wire routed again, 93 min
+     - -35.6 (extracted, before repair)
+     -
+     - +10.7
+     -
+     - 0
+     -
+   * - ``spe_balance`` (``8fbc937``)
+     - spe
+     - final, extracted; no clock pin over 60 ps at SS; 15 slew misses
+     - -5.4
+     - -6.9
+     - +10.8
+     -
+     - 0
+     -
+   * - ``spe_balance``
+     - spe
+     - sign-off, SIGNOFF OPEN (slack, electrical), 27 passed
+     - -5.4
+     -
+     - +10.8
+     -
+     - 0 (router), 0 (DRC)
+     - 8,148.6
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -216,3 +216,39 @@ the abstracts, and their DRC and LVS are those of sign-off. The abstracts' obstr
 were not checked. The netlists and SPEF were read only as inputs of the timing readbacks. The views were
 compared in the functional mode alone, at the views' own input edges and at 4 fF, and not at other slews
 or loads. The typical views are not handed off.
+
+On the layout of ``spe_balance``
+--------------------------------
+
+The hand-off scripts ran by hand on the final databases of the run ``spe_balance`` (layout commit 8fbc937,
+the lane of commit bf1a570), with the arguments that ``make handoff`` passes and ``8fbc937`` as the source
+commit in the manifest, at four threads::
+
+    scripts/handoff/collect.sh build/flow build/handoff 8fbc937
+    THREADS=4 scripts/handoff/readback.sh build/handoff build/flow
+
+``make handoff`` itself had started the top's stages again from the placement repair, since comments of
+three stage scripts changed after the run, and was stopped during global routing, before it wrote any
+database after the clock tree. The collection took 20 files, and every LEF, Liberty and SDC readback passed
+(``HANDOFF READBACK PASS``, about 6 minutes). The tables above, of the layout of 64ddbe5, were not made again;
+the readback's own limits held on every port group. The mean clock arrivals that the top's SDC takes as the
+reference of its port budgets:
+
+.. list-table:: Mean clock arrival at the reference register, ``spe_balance`` (ps)
+   :header-rows: 1
+
+   * - Level and mode
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``reg_clk`` SS
+     - ``reg_clk`` FF
+   * - spe, func
+     - 502.8
+     - 305.6
+     - 128.2
+     - 75.3
+   * - spe, shift
+     - 493.4
+     - 301.3
+     - 122.7
+     - 73.1

@@ -2,18 +2,19 @@ result_flat
 ===========
 
 The second result: flat timing across the hierarchy in which the stall and operand paths meet setup and
-hold at SS and FF in both modes, on the closed layout of the run ``spe_closure`` (commit b7bcad9 for the
-layout, the own checks' runner ``scripts/signoff_checks.sh`` for the flat timing). ``scripts/flat_timing.sh``
-read both final netlists flat, the top's SPEF and the lane's SPEF on every tile, one mode and corner a
-session, with the sign-off constraints of the top.
+hold at SS and FF in both modes, on the layout of the run ``spe_balance`` (commit 8fbc937 for the layout,
+the own checks' runner ``scripts/signoff_checks.sh`` for the flat timing). ``scripts/flat_timing.sh`` read
+both final netlists flat, the top's SPEF and the lane's SPEF on every tile, one mode and corner a session,
+with the sign-off constraints of the top.
 
 Every stall group (the top's flag logic into each tile's flag copies, and each tile's flag copies through
 its stall decode to its stage clock gates) and every operand group meets setup and hold at SS and FF, in
-``func`` and in ``shift``. The worst setup of the two groups is +11.4 ps at SS (``flags_q[3]`` into
-``u_lane_1``'s flag copy), and the worst hold +3.7 ps at FF (``lane_zp[223]`` into ``u_lane_6``'s operand
-register). The flat run as a whole misses setup at SS on two endpoints outside these groups, by 23.3 and
-6.1 ps, from the port ``halo_xp_valid`` into its link's occupancy count, which ``signoff/pending`` lists. In
-``spe_route`` the stall paths missed by 101.8 ps and the operands by 27.9 ps.
+``func`` and in ``shift``. The worst setup of the two groups is +5.1 ps at SS (``active_op[1]`` into
+``u_lane_7``'s flag copy ``flags[3]``), and the worst hold +31.1 ps at FF (``lane_ym[9]`` into ``u_lane_0``'s
+operand register). The flat run as a whole meets setup and hold at both corners in both modes, the worst
+hold being +9.8 ps at FF outside these groups. In ``spe_closure`` the groups' worst were +11.4 ps of setup
+and +3.7 ps of hold, and the whole run missed setup by 23.3 ps on two port paths; in ``spe_route`` the stall
+paths missed by 101.8 ps.
 
 .. list-table:: Flat timing, worst of the whole design (ps)
    :header-rows: 1
@@ -22,29 +23,32 @@ register). The flat run as a whole misses setup at SS on two endpoints outside t
      - Setup
      - Hold
    * - func, SS
-     - -23.3 (2 endpoints, port halo_xp_valid)
-     - +32.3
+     - +5.1
+     - +27.6
    * - func, FF
-     - +221.4
-     - +3.7
+     - +219.1
+     - +9.8
    * - shift, SS
-     - +250.7
-     - +32.3
+     - +244.2
+     - +27.6
    * - shift, FF
-     - +620.8
-     - +3.7
+     - +619.1
+     - +9.8
 
 The views against flat timing
 -----------------------------
 
 ``scripts/boundary_timing.tcl`` times the top's own netlist through the lane's views at each corner and
 takes the worst slack of the paths into each tile's flag and operand pins, beside the flat run's worst slack
-of the paths through the same pins. The views are now computed for input transitions of 10 to 100 ps and
-state 100 ps as each input's limit, and they agree with flat timing within 12.4 ps on setup, where they read
-lower, and within 14.6 ps on hold, where they read higher. Before the change (views for a sharp edge, the
-layout of 64ddbe5) setup through the views read up to 221.5 ps better than flat. The hold difference is the
-views' optimism that the project's hold margin covers, in line with the 4 to 6 ps that blocks lose flat
-elsewhere, and is larger here at SS.
+of the paths through the same pins. The tables below are made by ``scripts/boundary_table.py`` from its
+logs. The views are computed for input transitions of 10 to 100 ps and state 100 ps as each input's limit.
+On setup they agree with flat timing within 12.4 ps at SS and 10.9 ps at FF, mostly reading lower (the
+views pessimistic; up to 9.9 ps higher on three operand groups at SS), and that is why the top's sign-off
+misses by 5.4 ps on the flags of ``u_lane_7`` and ``u_lane_5`` while the flat paths meet by 5.1 and 9.1 ps.
+On hold they read higher (the views optimistic), by at most 17.6 ps at SS and 10.5 ps at FF (14.6 ps in
+``spe_closure``), which the flat groups' hold of at least +31.1 ps at FF covers. Before the
+views bounded the transition (the layout of 64ddbe5), setup through them read up to 221.5 ps better than
+flat.
 
 SS:
 
@@ -61,132 +65,134 @@ SS:
      - Difference
    * - stall to flags
      - u_lane_0
-     - 126.9
-     - 127.1
-     - -0.2
-     - 327.2
-     - 317.3
-     - 9.9
+     - 144.0
+     - 143.6
+     - 0.4
+     - 310.7
+     - 301.5
+     - 9.2
    * - stall to flags
      - u_lane_1
-     - 0.4
-     - 11.4
-     - -11.0
-     - 448.3
-     - 434.9
-     - 13.4
+     - 16.4
+     - 27.7
+     - -11.3
+     - 410.5
+     - 396.9
+     - 13.6
    * - stall to flags
      - u_lane_2
-     - 218.0
-     - 225.9
-     - -7.9
-     - 241.1
-     - 229.2
+     - 206.4
+     - 213.5
+     - -7.1
+     - 223.3
+     - 211.4
      - 11.9
    * - stall to flags
      - u_lane_3
-     - 8.6
-     - 20.0
-     - -11.4
-     - 349.5
-     - 344.4
-     - 5.1
+     - 19.0
+     - 28.5
+     - -9.5
+     - 328.3
+     - 323.7
+     - 4.6
    * - stall to flags
      - u_lane_4
-     - 194.2
-     - 205.0
-     - -10.8
-     - 274.9
-     - 274.2
-     - 0.7
+     - 165.0
+     - 175.4
+     - -10.4
+     - 234.0
+     - 231.8
+     - 2.2
    * - stall to flags
      - u_lane_5
-     - 28.5
-     - 40.5
-     - -12.0
-     - 408.7
-     - 403.6
-     - 5.1
+     - -1.5
+     - 9.1
+     - -10.6
+     - 350.9
+     - 342.2
+     - 8.7
    * - stall to flags
      - u_lane_6
-     - 96.7
-     - 106.2
-     - -9.5
-     - 349.3
-     - 347.4
-     - 1.9
+     - 86.2
+     - 84.9
+     - 1.3
+     - 362.4
+     - 345.8
+     - 16.6
    * - stall to flags
      - u_lane_7
-     - 12.2
-     - 24.0
-     - -11.8
-     - 494.0
-     - 482.1
-     - 11.9
+     - -5.4
+     - 5.1
+     - -10.5
+     - 424.5
+     - 417.2
+     - 7.3
    * - operands
      - u_lane_0
-     - 287.2
-     - 298.5
-     - -11.3
-     - 115.2
-     - 101.1
-     - 14.1
+     - 286.0
+     - 297.1
+     - -11.1
+     - 109.9
+     - 96.7
+     - 13.2
    * - operands
      - u_lane_1
-     - 21.1
-     - 24.7
-     - -3.6
-     - 213.7
-     - 204.8
-     - 8.9
+     - 94.4
+     - 102.8
+     - -8.4
+     - 197.5
+     - 191.6
+     - 5.9
    * - operands
      - u_lane_2
-     - 305.1
-     - 317.5
+     - 304.0
+     - 316.4
      - -12.4
-     - 129.1
-     - 114.5
-     - 14.6
+     - 120.1
+     - 108.4
+     - 11.7
    * - operands
      - u_lane_3
-     - 102.7
-     - 111.4
-     - -8.7
-     - 248.8
-     - 235.8
-     - 13.0
+     - 132.1
+     - 141.6
+     - -9.5
+     - 218.0
+     - 212.9
+     - 5.1
    * - operands
      - u_lane_4
-     - 493.4
-     - 500.6
-     - -7.2
-     - 116.4
-     - 103.6
-     - 12.8
-   * - operands
-     - u_lane_5
-     - 212.6
-     - 217.6
-     - -5.0
-     - 198.4
-     - 186.6
-     - 11.8
-   * - operands
-     - u_lane_6
-     - 616.9
-     - 620.5
-     - -3.6
-     - 94.4
-     - 81.7
+     - 487.4
+     - 494.7
+     - -7.3
+     - 118.2
+     - 105.5
      - 12.7
    * - operands
+     - u_lane_5
+     - 280.2
+     - 273.7
+     - 6.5
+     - 213.9
+     - 205.2
+     - 8.7
+   * - operands
+     - u_lane_6
+     - 543.5
+     - 533.6
+     - 9.9
+     - 143.9
+     - 132.4
+     - 11.5
+   * - operands
      - u_lane_7
-     - 239.8
-     - 245.9
-     - -6.1
-     - 237.5
-     - 223.6
-     - 13.9
+     - 298.0
+     - 305.7
+     - -7.7
+     - 200.7
+     - 183.1
+     - 17.6
+
+Largest difference: 17.6 ps.
 
 FF:
 
@@ -203,131 +209,133 @@ FF:
      - Difference
    * - stall to flags
      - u_lane_0
-     - 551.8
-     - 552.7
-     - -0.9
-     - 160.1
-     - 153.4
-     - 6.7
+     - 554.2
+     - 554.7
+     - -0.5
+     - 157.5
+     - 151.3
+     - 6.2
    * - stall to flags
      - u_lane_1
-     - 439.6
-     - 448.4
-     - -8.8
-     - 249.9
-     - 241.1
-     - 8.8
+     - 430.9
+     - 438.8
+     - -7.9
+     - 233.5
+     - 224.8
+     - 8.7
    * - stall to flags
      - u_lane_2
-     - 599.7
-     - 605.2
-     - -5.5
-     - 114.9
-     - 109.1
-     - 5.8
+     - 587.7
+     - 592.9
+     - -5.2
+     - 111.0
+     - 105.4
+     - 5.6
    * - stall to flags
      - u_lane_3
-     - 441.5
-     - 451.7
-     - -10.2
-     - 194.1
-     - 193.2
-     - 0.9
+     - 431.5
+     - 439.6
+     - -8.1
+     - 186.4
+     - 185.3
+     - 1.1
    * - stall to flags
      - u_lane_4
-     - 568.7
-     - 575.7
-     - -7.0
-     - 123.2
-     - 121.8
-     - 1.4
-   * - stall to flags
-     - u_lane_5
-     - 451.3
-     - 459.2
-     - -7.9
-     - 209.3
-     - 207.7
+     - 542.2
+     - 553.1
+     - -10.9
+     - 112.5
+     - 110.9
      - 1.6
    * - stall to flags
+     - u_lane_5
+     - 431.3
+     - 440.9
+     - -9.6
+     - 181.8
+     - 177.5
+     - 4.3
+   * - stall to flags
      - u_lane_6
-     - 533.6
-     - 533.8
-     - -0.2
-     - 167.2
-     - 156.4
-     - 10.8
+     - 499.9
+     - 499.3
+     - 0.6
+     - 181.7
+     - 171.4
+     - 10.3
    * - stall to flags
      - u_lane_7
-     - 416.9
-     - 422.9
-     - -6.0
-     - 262.9
-     - 258.8
-     - 4.1
+     - 408.0
+     - 417.8
+     - -9.8
+     - 222.7
+     - 217.5
+     - 5.2
    * - operands
      - u_lane_0
-     - 648.7
-     - 659.1
-     - -10.4
-     - 34.8
-     - 26.5
-     - 8.3
+     - 639.5
+     - 649.6
+     - -10.1
+     - 38.9
+     - 31.1
+     - 7.8
    * - operands
      - u_lane_1
-     - 440.2
-     - 443.5
-     - -3.3
-     - 99.6
-     - 96.4
-     - 3.2
+     - 465.1
+     - 473.6
+     - -8.5
+     - 90.6
+     - 85.7
+     - 4.9
    * - operands
      - u_lane_2
-     - 664.5
-     - 675.5
-     - -11.0
-     - 47.1
-     - 37.9
-     - 9.2
+     - 657.7
+     - 668.6
+     - -10.9
+     - 47.8
+     - 39.6
+     - 8.2
    * - operands
      - u_lane_3
-     - 487.1
-     - 496.3
-     - -9.2
-     - 118.1
-     - 108.1
-     - 10.0
+     - 487.3
+     - 495.6
+     - -8.3
+     - 107.0
+     - 96.9
+     - 10.1
    * - operands
      - u_lane_4
-     - 780.3
-     - 788.4
+     - 768.6
+     - 776.7
      - -8.1
-     - 34.8
-     - 26.2
-     - 8.6
+     - 47.5
+     - 39.1
+     - 8.4
    * - operands
      - u_lane_5
-     - 556.5
-     - 563.6
-     - -7.1
-     - 85.7
-     - 80.1
-     - 5.6
+     - 601.1
+     - 609.1
+     - -8.0
+     - 99.1
+     - 94.9
+     - 4.2
    * - operands
      - u_lane_6
-     - 852.6
-     - 856.0
-     - -3.4
-     - 12.6
-     - 3.7
-     - 8.9
+     - 801.5
+     - 800.3
+     - 1.2
+     - 58.2
+     - 50.1
+     - 8.1
    * - operands
      - u_lane_7
-     - 578.5
-     - 586.5
-     - -8.0
-     - 108.1
-     - 101.0
-     - 7.1
+     - 591.0
+     - 599.4
+     - -8.4
+     - 93.8
+     - 83.3
+     - 10.5
+
+Largest difference: 10.9 ps.
 
 What was not run: the boundary comparison in ``shift``, and flat timing on any corner but SS and FF.

@@ -213,3 +213,34 @@ top (layout commit b7bcad9), at commit d47c0ab: 8 passed, 0 failed, the gate ben
      - 1,024
      - 8,192, 0
      - 4,964, 6,692, 5,868, 5,054
+
+On the layout of ``spe_balance``
+--------------------------------
+
+``make result-random`` with the default paths, on the final netlists of the lane (commit bf1a570) and of the
+top (layout commit 8fbc937), at commit 80bcba0: 8 passed, 0 failed, the gate bench built in 199 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - xm, offered and accepted
+     - xp, ym, yp, each
+     - Output, sent and accepted
+     - Points, mismatched
+     - Cycles
+   * - RTL
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 5,290, 5,929, 5,514, 4,986
+   * - Netlists
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 4,985, 6,097, 5,776, 5,755
