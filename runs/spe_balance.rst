@@ -154,5 +154,7 @@ during global routing, so ``3_2_resized.odb`` and ``4_cts.odb`` in the build fol
 routed and final databases are this run's. CI (``.ci/run`` in a clean clone with an empty HOME) passed 9 of 9
 at 80bcba0 in about 12 minutes.
 
-Not run: the cell budget (``scripts/cell_budget.tcl``) on this layout, whose figures in ``spe_cell_budget``
-are of ``spe_closure``; a second round of the routed repair; release 1.0.
+The cell budget of this layout is in ``spe_cell_budget``: 54,412 cells, 2,474 delay buffers, 4,029 hold
+buffers (4,282 in ``spe_closure``), none on the tiles' boundary.
+
+Not run: a second round of the routed repair; release 1.0.

@@ -345,3 +345,42 @@ With each SRAM a group of its own, the SRAMs no longer set the target: they take
 gate region's chain now delays it by 52 to 68 ps at SS where it was 80 to 99 ps. Hold buffers into the SRAMs
 fell from 3,596 to 1,706. Repair for slew and setup grew by 3,375 buffers, most of them on the nets into
 the tiles, which the lane's views now hold to 100 ps.
+
+On the layout of ``spe_balance``
+--------------------------------
+
+The same script on the final database of the run ``spe_balance`` (layout commit 8fbc937), after the delay
+buffers of the routed repair (``clock_delay_eco_*``) joined the delay class and the buffers at tile inputs
+that it adds (``tile_slew_*``) the buffers beside the tiles; the tree's feed buffers (``clock_tile_feed_*``)
+count as tree buffers. No cell fit no origin, and no hold buffer fit no path class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - ``spe_closure``
+     - ``spe_balance``
+   * - clock tree buffers and stage pads
+     - 1,396
+     - 1,394
+   * - clock delay buffers
+     - 2,472
+     - 2,474
+   * - hold buffers
+     - 4,282
+     - 4,029
+   * - setup and slew repair buffers
+     - 8,882
+     - 8,892
+   * - buffers beside the tiles
+     - 232
+     - 250
+   * - total
+     - 54,637
+     - 54,412
+
+The other classes are unchanged. Of the 4,029 hold buffers, 1,616 stand on SRAM pins, 1,138 on block ports,
+719 on scan chains and 556 on functional paths inside the top, and none on the tiles' boundary. Two delay
+buffers stand ahead of the tile trunk and one ahead of the root, the latter from the routed repair; seven
+stand ahead of tiles' buffers, all from the routed repair. The report is
+``build/cell_budget/spe_balance.rpt``.
