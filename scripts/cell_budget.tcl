@@ -59,7 +59,7 @@ proc origin {inst} {
       {^(clock_delay_(eco_)?[0-9]+|delaybuf_[0-9]+_)$} delay
       {^clock_(gate_[0-9]+_[0-9]+|free_[0-9]+|sram|sram_\S+)_pad[0-9]+$} pad
       {^(clock_(gate|free|sram|upper|root|entry|tile|repeat)|clkbuf_)} tree
-      {^tile_(input|slew)_[0-9]+$} tile
+      {^tile_(input|slew|input_second)_[0-9]+$} tile
       {^(input|output)[0-9]+$} port
       {^(place|wire|load_slew|max_cap|rebuffer)[0-9]+$} repair
     } {

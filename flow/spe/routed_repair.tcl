@@ -1,0 +1,199 @@
+# shared by the repairs on the routed database
+
+# the extracted wires, one file for both corners as in the finish
+proc read_extracted {name} {
+  global platform out
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+# each signal net's pins and their cells' places, to find the nets that the
+# repair changes
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Tile inputs over the view's transition. The tiles stand over every layer the
+# top routes, so a net from the west strip to an east tile runs up the strip,
+# along a row channel and down the channel between the columns: net24592 into
+# u_lane_7/c0[26] had 34 fF of wire and 374 ps of slew at the pin on the global
+# route's estimate, and repair put its buffers on the straight line over the
+# west tile, which the legalizer moved back to the strip. Each such pin gets a
+# buffer beside it and, where its driver lies west of the channel between the
+# columns, another where that channel meets the nearest row channel.
+proc buffer_tile_inputs {pins prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane"} {
+      lappend lanes $inst
+    }
+  }
+  set east_min [tcl::mathfunc::max {*}[lmap inst $lanes {[$inst getBBox] xMin}]]
+  set west_max [tcl::mathfunc::max {*}[lmap inst $lanes {
+    expr {[[$inst getBBox] xMin] < $east_min ? [[$inst getBBox] xMax] : 0}
+  }]]
+  set channel_x [expr {($west_max + $east_min) / 2}]
+  set row_channels {}
+  set rows [lsort -unique -integer [lmap inst $lanes {[$inst getBBox] yMin}]]
+  set tops [lsort -unique -integer [lmap inst $lanes {[$inst getBBox] yMax}]]
+  for {set row 1} {$row < [llength $rows]} {incr row} {
+    lappend row_channels [expr {([lindex $tops [expr {$row - 1}]] + [lindex $rows $row]) / 2}]
+  }
+
+  set count 0
+  set channel_count 0
+  foreach {tile pin} $pins {
+    set iterm [[$block findInst $tile] findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 10 * $dbu} {
+      continue
+    }
+    set beside [buffer_ahead $iterm $buffer ${prefix}_$count [expr {$x - 2 * $dbu - [$buffer getWidth] / 2}] $y]
+    incr count
+    if {[[[$block findInst $tile] getBBox] xMin] == $east_min && $driver_x < $channel_x} {
+      set nearest [lindex [lsort -real -index 1 [lmap channel $row_channels {list $channel [expr {abs($channel - $y)}]}]] 0 0]
+      buffer_ahead [$beside findITerm A] $buffer ${prefix}_$count $channel_x $nearest
+      incr count
+      incr channel_count
+    }
+  }
+  return [list $count $channel_count]
+}
+
+proc buffer_ahead {iterm buffer name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  $inst setLocation [expr {int($x - [$buffer getWidth] / 2)}] [expr {int($y - [$buffer getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  return $inst
+}
+
+# Only new and resized cells move: the others are locked while the legalizer runs.
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 200}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc place_fill {} {
+  global vt_flavours
+  set fill_cells {}
+  foreach flavour $vt_flavours {
+    foreach size {10 6 4 2 1} {
+      lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fill_cells
+  global_connect
+}
+
+# The nets that the repair changed, and those of the router's leftover
+# violations, are routed again. Detailed routing from the routed database, with
+# only those nets' wires removed, read zero-length segments on some 8,000 other
+# nets (Error2: bp.y() >= ep.y()), counted three million violations in its first
+# pass and stopped on a connectivity break; in a later attempt it stopped on a
+# pin without an access point (DRT-1231) on a net that it had not touched. Every
+# signal wire is therefore removed, the global routes kept, and the whole design
+# routed again. Detailed routing takes about 30 GB here, so it runs only when the
+# repair changed a net.
+proc route_again {before drc_report stage} {
+  global out design
+  set block [ord::get_db_block]
+  set after [net_shapes]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set leftovers {}
+  set stream [open $drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    if {$name ni {VDD VSS}} {
+      lappend leftovers $name
+    }
+  }
+  close $stream
+  set rerouted 0
+  if {[llength $changed] || [llength $leftovers]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  utl::info FLW 180 "[llength $changed] nets changed by the repair, [llength [lsort -unique $leftovers]] in the router's violations, $rerouted wires removed"
+  global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
+  if {$rerouted == 0} {
+    return
+  }
+
+  detailed_route -output_drc $out/$stage.drc.rpt -or_seed 1 -verbose 1
+  set antennas [check_antennas]
+  set round 0
+  while {$antennas > 0 && $round < 3} {
+    repair_antennas
+    detailed_route -output_drc $out/$stage.drc.rpt -or_seed 1 -verbose 1
+    set antennas [check_antennas]
+    incr round
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 181 "$design has unrouted nets after the routed repair"
+  }
+  global_connect
+}
