@@ -20,7 +20,9 @@ endef
 # $(1) level, $(2) views of hardened blocks, $(3) further inputs of the GDS, $(4) its stream settings;
 # a level's own flow/LEVEL/global_route.tcl takes the place of the common one, and
 # its own flow/LEVEL/route_eco.tcl and route_eco_second.tcl repair the routed
-# database in two rounds, and route_vt.tcl swaps threshold voltages, before the finish
+# database in two rounds that route every net again, route_vt.tcl swaps
+# threshold voltages, and route_eco_local.tcl and route_local.tcl repair once
+# more and route only the nets that changed, before the finish
 define backend
 $(call backend_stage,$(1),5_1_grt.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl),4_cts.odb,$(2) \
   $(if $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl))
@@ -29,7 +31,9 @@ $(if $(wildcard flow/$(1)/route_eco.tcl),
 $(call backend_stage,$(1),5_3_eco.odb,flow/$(1)/route_eco.tcl,5_2_route.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),5_4_eco.odb,flow/$(1)/route_eco_second.tcl,5_3_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_5_vt.odb,$(2),ROUTED=5_5_vt.odb),
+$(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl)
+$(call backend_stage,$(1),5_7_local.odb,flow/$(1)/route_local.tcl,5_6_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
+$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_7_local.odb,$(2),ROUTED=5_7_local.odb),
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2)))
 $(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2))
 

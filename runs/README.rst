@@ -114,15 +114,6 @@ area leaves out taps, fill, SRAMs and tiles.
      - 54
      - 0 (placement)
      - 6,461.3
-   * - ``placement_3``
-     - spe
-     - detailed placement
-     - +158.3
-     - 0
-     - +2.9
-     - 4
-     - 0 (placement)
-     -
    * - ``lane_route``
      - lane
      - final database, GDS

@@ -46,6 +46,9 @@ proc cell_masters {} {
 # buffer beside it and, where its driver lies west of the channel between the
 # columns, another where that channel meets the nearest row channel.
 proc buffer_tile_inputs {pins prefix} {
+  if {![llength $pins]} {
+    return {0 0}
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -196,4 +199,149 @@ proc route_again {before drc_report stage} {
     utl::error FLW 181 "$design has unrouted nets after the routed repair"
   }
   global_connect
+}
+
+# each cell's master and place, to find the cells that the repair adds, resizes
+# or moves
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Nets whose wires on the lowest layers reach into a cell that the repair
+# added, resized or moved lose their wires too, since they would touch its pins:
+# in a trial on the lane, a held M2 wire over a new buffer stayed shorted to it
+# through all 64 passes of the router.
+proc unroute_over_changed {places} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set bloat [[$tech findLayer M2] getSpacing]
+  set grid [expr {5 * [$block getDbUnitsPerMicron]}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set place [list [$master getName] {*}[$inst getLocation]]
+    if {[$inst isFixed] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]
+        || ([dict exists $places $name] && [dict get $places $name] eq $place)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $bloat}]
+    set y0 [expr {[$box yMin] - $bloat}]
+    set x1 [expr {[$box xMax] + $bloat}]
+    set y1 [expr {[$box yMax] + $bloat}]
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend cells $gx,$gy [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set low {M1 V1 M2}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set unrouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getName] in $low} {
+            set box [$shape getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        } elseif {[[$shape getTechLayer] getName] in $low} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+            for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+              if {![dict exists $cells $gx,$gy]} {
+                continue
+              }
+              foreach cell [dict get $cells $gx,$gy] {
+                lassign $cell cx0 cy0 cx1 cy1
+                if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+                  set hit 1
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  return $unrouted
+}
+
+# The routed nets are held as fixed shapes of special nets while the router
+# takes the nets without wires; their own wires are detached meanwhile and
+# attached again after. Detailed routing on the routed database took about 40
+# minutes a pass here, as long as a whole route, and stopped on a pin without
+# an access point (DRT-1231) of a net that it had not touched. The held nets'
+# guides are dropped, since the router reads them for special nets too
+# (DRT-0218).
+proc hold_routed_nets {} {
+  set held {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+
+proc release_held_nets {held} {
+  foreach {net wire} $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
 }

@@ -1,0 +1,30 @@
+source flow/lib/setup.tcl
+source flow/spe/routed_repair.tcl
+
+read_database $out/5_6_eco.odb
+set block [ord::get_db_block]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+set held [hold_routed_nets]
+utl::info FLW 189 "[expr {[llength $held] / 2}] routed nets held, $unrouted to route"
+
+# the access points come from the repair's session, since the router finds
+# none for the held nets' pins (DRT-0300)
+detailed_route -output_drc $out/5_7_local.drc.rpt -or_seed 1 -verbose 1 -no_pin_access
+release_held_nets $held
+
+if {![design_is_routed]} {
+  utl::error FLW 198 "$design has unrouted nets after the local routing"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  utl::error FLW 199 "$antennas antenna violations after the local routing"
+}
+global_connect
+write_db $out/5_7_local.odb
