@@ -30,8 +30,8 @@ $(call backend_stage,$(1),5_2_route.odb,flow/lib/detail_route.tcl,5_1_grt.odb,$(
 $(if $(wildcard flow/$(1)/route_eco.tcl),
 $(call backend_stage,$(1),5_3_eco.odb,flow/$(1)/route_eco.tcl,5_2_route.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),5_4_eco.odb,flow/$(1)/route_eco_second.tcl,5_3_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl)
+$(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
+$(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_7_local.odb,flow/$(1)/route_local.tcl,5_6_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_7_local.odb,$(2),ROUTED=5_7_local.odb),
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2)))

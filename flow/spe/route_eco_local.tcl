@@ -7,7 +7,7 @@ read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_extracted 5_6_eco
+read_extracted_apart 5_5_vt.odb 5_6_eco
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/5_6_eco.before.rpt

@@ -11,6 +11,19 @@ proc read_extracted {name} {
   }
 }
 
+# Extraction orders each wire again and drops the router's patches, which the
+# GDS then lacks (18 shapes on M2 in the first local repair, failing sign-off's
+# gds/wires), so a stage that keeps the routed wires extracts in a session of
+# its own and reads the SPEF.
+proc read_extracted_apart {routed name} {
+  global out threads
+  exec env ROUTED=$routed SPEF=$name openroad -threads $threads -no_init -exit flow/spe/extract.tcl \
+    > $out/$name.spef.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
 # each signal net's pins and their cells' places, to find the nets that the
 # repair changes
 proc net_shapes {} {
