@@ -8,7 +8,7 @@ router and is driven by a host through the register port. Its ports and register
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
 The top is not yet signed off. Figures below name the run and the layout commit that produced them; the
-last layout is that of the run ``spe_balance`` (commit 8fbc937).
+last layout is that of the run ``spe_second`` (commit 810740d).
 
 
 Pins
@@ -93,7 +93,7 @@ the ``clk`` pin to every flop and SRAM clock pin of the element, the tiles' flop
 clock with. The element's measured insertion, over all 26,420 clock pins of the flat design with extracted
 parasitics, is given below.
 
-.. list-table:: Flat insertion and skew, run ``spe_balance``, layout commit 8fbc937
+.. list-table:: Flat insertion and skew, run ``spe_second``, layout commit 810740d
    :header-rows: 1
    :widths: 10 22 12 12 22
 
@@ -103,15 +103,15 @@ parasitics, is given below.
      - Skew (ps)
      - Mean arrival of ``clk`` for the port budgets (ps), hand-off readback
    * - SS
-     - 470.2 to 532.6
-     - 500.9
-     - 62.4
-     - 502.8
+     - 469.8 to 530.9
+     - 499.3
+     - 61.1
+     - 502.6
    * - FF
-     - 288.7 to 324.6
-     - 304.4
-     - 35.9
-     - 305.6
+     - 288.4 to 323.2
+     - 303.2
+     - 34.8
+     - 305.7
 
 The port budgets of the Interface, section Port timing, count from the mean clock arrival at the element's
 port registers. The router's registers that drive and take the halo links and the output port must be
@@ -267,14 +267,14 @@ tile, from its M5 pins to its cells.
      - 2.2%
      - 1.73% (12.1 mV)
      - the bump points
-     - ``spe_balance``, 8fbc937
+     - ``spe_second``, 810740d
    * - ``lane``
      - 0.8%
      - 0.21% (1.45 mV)
      - its M5 supply pins
      - ``lane_reroute`` sign-off, 61557ec
 
-The element draws 131.8 mW with the workload's activity in the run ``spe_balance``, against the plan's
+The element draws 131.8 mW with the workload's activity in the run ``spe_second``, against the plan's
 estimate of 150 to 200 mW. That figure counts the SRAMs at the 3 mW and 2 mW per macro of the requirements
 and is an estimate.
 

@@ -60,7 +60,7 @@ move a count by half. The measured counts:
    * - ``spe``
      - 16,000
      - 37,588 of its own, 37,608 with the tiles and SRAMs
-     - 54,412 with the clock tree, repair buffers and taps (``spe_balance``, commit 8fbc937)
+     - 54,678 with the clock tree, repair buffers and taps (``spe_second``, commit 810740d)
 
 The lane is under its estimate. The top is larger for three reasons. Its 10,431 flops matched the register
 inventory of about 10,000, but each ASAP7 flop has only an inverted output, so a register that feeds
@@ -485,7 +485,7 @@ does not bind. Only the flat measurement shows the skew. In the run ``spe_closur
 ps apart on the extracted wires, and flat insertion reached 597.9 ps with 110.3 ps of skew at SS; the tree of
 the run ``spe_balance`` and its balance on the routed wires brought them within the limits.
 
-.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_balance``, commit 8fbc937
+.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_second``, commit 810740d
    :header-rows: 1
    :widths: 10 20 14 20
 
@@ -494,19 +494,19 @@ the run ``spe_balance`` and its balance on the routed wires brought them within 
      - Skew (ps)
      - Margin to 595 ps (ps)
    * - SS
-     - 470.2 to 532.6
-     - 62.4
-     - 62.4
+     - 469.8 to 530.9
+     - 61.1
+     - 64.1
    * - FF
-     - 288.7 to 324.6
-     - 35.9
-     - 270.4
+     - 288.4 to 323.2
+     - 34.8
+     - 271.8
 
 IR drop shares
 --------------
 
 The static drop is within 3% on each rail. The drops of the two levels add, so the limit is split as 2.2%
-in the top and 0.8% inside a tile (Power). The run ``spe_balance`` measured 1.73% in the top at the bump
+in the top and 0.8% inside a tile (Power). The run ``spe_second`` measured 1.73% in the top at the bump
 points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pins.
 
 Port budgets
@@ -652,7 +652,7 @@ database brings the tiles' pins together again on the extracted wires.
 
 The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
-corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.5 ps (run ``spe_balance``); the
+corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.4 ps (run ``spe_second``); the
 first routed top had 34 pins over the limit on the long upper nets of its tree, the worst at 149.2 ps (run
 ``spe_route``).
 
@@ -670,7 +670,7 @@ The static drop is within 3% on each rail, and because the drops of the two leve
 in the top and 0.8% inside a tile. The tile's share was set from the plan's estimate of its density, 1.5 to
 2 times the die's, which its rails carry only over the short path from the M5 straps to the cells. The top
 keeps the larger share for the longer path from the bumps through M9 to M5, which carries the whole
-element's current. With the workload's activity the run ``spe_balance`` measured 131.8 mW for the element,
+element's current. With the workload's activity the run ``spe_second`` measured 131.8 mW for the element,
 1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
 1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 
@@ -792,3 +792,6 @@ What has changed after the freeze is the layout flow and the constraints:
   ``max_transition`` of 100 ps (Port budgets).
 - The top's scan chains follow each tile into ``scan_out[k]`` instead of preceding it, so each tile's first
   scan input stays on ``scan_in[k]`` as in the RTL (Scan and clock gating).
+- The top's routed database is repaired on its extracted wires in four steps: two rounds that route every
+  net again, a swap of the last setup and slew misses' cells to SLVT, and a last repair after which only the
+  changed nets are routed, the others held in place (runs ``spe_balance`` and ``spe_second``).

@@ -384,6 +384,60 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 0 (DRC)
      - 8,148.6
+   * - ``spe_second`` trial
+     - spe
+     - detailed routing of the routed database with three nets' wires removed, stopped (DRT-1231) 9 min in
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``spe_second`` (``cc4cf84``)
+     - spe
+     - second routed repair: 89 buffers at 81 tile inputs, 140 slew buffers, 9 resizes; every wire routed again, 119 min
+     - -5.4 (extracted, before repair)
+     -
+     - +10.8
+     -
+     - 0
+     -
+   * - ``spe_second``
+     - spe
+     - threshold-voltage swap, 17 drivers; 18 slew misses at cell pins, none at tile inputs
+     - +8.5
+     - 0
+     - +8.8
+     -
+     - 0
+     -
+   * - ``spe_second`` (``1ed1032``)
+     - spe
+     - local repair, 61 nets routed with the rest held; sign-off failed lvs and routing (extraction had dropped the router's patches)
+     - +14.6
+     - 0
+     - +10.2
+     -
+     - 0
+     -
+   * - ``spe_second`` (``810740d``)
+     - spe
+     - the same, extracted in a session of its own; final, extracted, no slew miss
+     - +14.6
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,172.8
+   * - ``spe_second``
+     - spe
+     - sign-off, SIGNOFF FAIL (routing), 28 passed; with the routing row in the pending list, SIGNOFF OPEN
+     - +14.6
+     -
+     - +10.2
+     -
+     - 0 (router), 0 (DRC), 6 (routing check)
+     - 8,172.8
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -252,3 +252,30 @@ reference of its port budgets:
      - 301.3
      - 122.7
      - 73.1
+
+On the layout of ``spe_second``
+-------------------------------
+
+The same two scripts ran by hand on the final databases of layout commit 810740d (``make handoff`` would
+first rebuild the top's routed repair, whose scripts changed in content after its first round ran). Every
+LEF, Liberty and SDC readback passed (``HANDOFF READBACK PASS``), with the readback's own limits held on every
+port group.
+
+.. list-table:: Mean clock arrival at the reference register, ``spe_second`` (ps)
+   :header-rows: 1
+
+   * - Level and mode
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``reg_clk`` SS
+     - ``reg_clk`` FF
+   * - spe, func
+     - 502.6
+     - 305.7
+     - 128.2
+     - 75.2
+   * - spe, shift
+     - 493.0
+     - 301.1
+     - 122.7
+     - 73.1

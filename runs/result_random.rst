@@ -244,3 +244,34 @@ top (layout commit 8fbc937), at commit 80bcba0: 8 passed, 0 failed, the gate ben
      - 1,024
      - 8,192, 0
      - 4,985, 6,097, 5,776, 5,755
+
+On the layout of ``spe_second``
+-------------------------------
+
+``make result-random`` with the default paths, on the final netlists of the lane (commit bf1a570) and of the
+top (layout commit 810740d), at commit 810740d: 8 passed, 0 failed, the gate bench built in 228 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - xm, offered and accepted
+     - xp, ym, yp, each
+     - Output, sent and accepted
+     - Points compared, mismatched
+     - Cycles
+   * - RTL
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 5,290, 5,929, 5,514, 4,986
+   * - Netlists
+     - 1, 2, 3, 4
+     - 1,024
+     - 768
+     - 1,024
+     - 8,192, 0
+     - 4,985, 6,097, 5,776, 5,755

@@ -9,7 +9,7 @@ times in the top (`spe`), which also holds twelve SRAMs.
 
 ![spe routed](runs/spe_final.png)
 
-The routed top, 273.3 x 308.1 um (run `spe_balance` in `runs/README.rst`, layout commit 8fbc937): halo banks
+The routed top, 273.3 x 308.1 um (run `spe_second` in `runs/README.rst`, layout commit 810740d): halo banks
 and planes in the west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east, with cells
 coloured by kind and only the M6 and M7 wires drawn. The routed tile alone is `runs/lane_final.png`, and the
 placed top `runs/spe_placement.png`.
@@ -17,37 +17,36 @@ placed top `runs/spe_placement.png`.
 ## Targets and results
 
 The top is not signed off, and release 1.0 has not been made. The top's last whole sign-off run, `signoff run
-signoff/spe.toml --record` on the layout of commit 8fbc937 (`runs/spe_balance.rst`), gives SIGNOFF OPEN:
-every check passes but setup (-5.4 ps at SS on two stall paths into `u_lane_7` and `u_lane_5`) and slew (4
-tile inputs over the lane views' 100 ps and 11 cell pins over 320 ps), both listed in `signoff/pending`. The
-project's own checks all pass on that layout, flat timing (+5.1 ps at SS), flat insertion and skew (532.6 ps
-and 62.4 ps at SS) and clock slew at SS (53.5 ps) among them. The lane tile is signed off (SIGNOFF PASS,
-commit bf1a570, with the views that bound its inputs' transition). Figures marked *estimate* rest on the
-SRAMs' typical-only views.
+signoff/spe.toml --record` on the layout of commit 810740d (`runs/spe_second.rst`), gives SIGNOFF OPEN (28 passed, open: routing):
+every check passes, setup (+14.6 ps at SS), hold, slew, LVS and DRC among them, but routing, which finds six
+spacing misses between nets that the last local repair routed and routed nets that it held in place; they
+are listed in `signoff/pending`. The project's own checks all pass on that layout (15 of 15), flat timing (+26.4 ps setup at SS, +8.2 ps hold at FF), flat insertion and skew (530.9 ps and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them. The
+lane tile is signed off (SIGNOFF PASS, commit bf1a570, with the views that bound its inputs' transition).
+Figures marked *estimate* rest on the SRAMs' typical-only views.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe -5.4 ps on 2 stall paths into `u_lane_7` and `u_lane_5` (sign-off, *estimate*); flat over both levels +5.1 ps, on the same flag of `u_lane_7`, meeting setup and hold at SS and FF in both modes | `lane_signoff`; `spe_balance`, `result_flat` | bf1a570; 8fbc937 |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.8 ps (sign-off); flat +9.8 ps; the stall and operand groups +31.1 ps | `lane_signoff`; `spe_balance`, `result_flat` | bf1a570; 8fbc937 |
-| the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 12.4 ps (mostly lower), hold within 17.6 ps (the views higher), at SS and FF | `result_flat` | 8fbc937 |
-| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 8fbc937 |
-| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 8fbc937 |
-| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | 80bcba0, layout 8fbc937 |
-| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 470.2 to 532.6 ps at SS, 288.7 to 324.6 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_balance` | 8fbc937 |
-| clock skew over the flat design | 100 ps | 62.4 ps at SS, 35.9 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_balance` | 8fbc937 |
-| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 28.5 ps; at SS the lane's worst is 48.3 ps and the top's 53.5 ps (4 pins over and 87.1 ps in `spe_closure`) | `lane_signoff`; `spe_balance` | bf1a570; 8fbc937 |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `lane_signoff`; `spe_balance` | bf1a570; 8fbc937 |
-| SLVT share | 28% of cells | lane 14.0%, spe 1.6%, the top and eight tiles 11.0% (final) | `spe_balance` | 8fbc937 |
-| channels between tiles | 12 um | 10.794 um | `spe_balance` | 8fbc937 |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_balance` | 8fbc937 |
-| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_balance` | bf1a570; 8fbc937 |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.6 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +26.4 ps, meeting setup and hold at SS and FF in both modes | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.2 ps, in both modes | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 12.4 ps (mostly lower), hold within 17.6 ps (the views higher), at SS and FF, on the layout of `spe_balance` (not made again on `spe_second`'s) | `result_flat` | 8fbc937 |
+| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 810740d |
+| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 810740d |
+| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | 810740d |
+| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_second` | 810740d |
+| clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_second` | 810740d |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `spe_second` | 810740d |
+| channels between tiles | 12 um | 10.794 um | `spe_second` | 810740d |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_second` | 810740d |
+| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_second` | bf1a570; 810740d |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,412 placed with the tree, repair and taps | `lane_signoff`, `spe_balance`, `spe_cell_budget` | bf1a570, 8fbc937 |
-| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, no router violation, LVS clean | `lane_signoff`; `spe_balance` | bf1a570; 8fbc937 |
-| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_balance` | 8fbc937 |
+| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,678 in the final layout with the tree, repair and taps (54,412 in the cell budget of `spe_balance`) | `lane_signoff`, `spe_second`, `spe_cell_budget` | bf1a570, 810740d, 8fbc937 |
+| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean; sign-off's routing check finds 6 spacing misses (listed) | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_second` | 810740d |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | c990603 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | 8fbc937; bf1a570 |
-| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | 8fbc937 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | 810740d; bf1a570 |
+| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | 810740d |
 
 The cell counts are estimates in the requirements, and the locked counts (lane 52,000, spe 32,000) are a
 ceiling at twice each estimate, since synthesis settings alone move the count by half. The top is larger
@@ -58,34 +57,31 @@ the plan, and the clock tree's delay buffers and the hold and repair buffers com
 ## Closed and open
 
 RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. No pass through
-layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`) called for an RTL change. A later RTL change needs a reason from a report or a
-failing test.
+layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`) called for an RTL change. A
+later RTL change needs a reason from a report or a failing test.
 
 Closed: the specification, interface, design review and integration notes; the bit-exact model and its
 generated cases; the RTL of both levels at full size; the testbench, passing sign-off's bench, gate
 simulation, coverage and mutants at both levels; the random run at four seeds on the RTL and on both
 levels' netlists (`make result-random`); the two-element array test; the constraints by mode for both
 levels; both levels through routing, GDS and hand-off views; the lane's whole sign-off run, SIGNOFF PASS; the
-top's sign-off checks of equivalence, RTL, structure, routing, DRC, LVS, IR drop, power and clocks; flat
-timing of the whole design at SS and FF in both modes, every stall and operand path included, and the tiles'
-views within 17.6 ps of it (`runs/result_flat.rst`); flat clock insertion and skew (470.2 to 532.6 ps and
-62.4 ps at SS) and clock slew at SS (53.5 ps); the scan flush of both levels' final netlists (the top's nine
-chains hold all 26,487 flops, each tile's chains ahead of the top's on chains 0 to 7); the four-state reset,
-SLVT, outline, channel, floorplan, bump source and read-to-write checks on the final results. `make handoff`
-collects and reads back the hand-off views: on this layout its scripts ran by hand and read every view back
-(`HANDOFF READBACK PASS`, `runs/handoff.rst`). Release 1.0, a clean-checkout `make signoff`
+top's sign-off checks of setup, hold, slew, equivalence, RTL, structure, DRC, LVS, IR drop, power and
+clocks; flat timing of the whole design at SS and FF in both modes, every stall and operand path included;
+flat clock insertion and skew (469.8 to 530.9 ps and 61.1 ps at SS) and clock slew at SS; the scan flush of
+both levels' final netlists; the four-state reset, SLVT, outline, channel, floorplan, bump source and
+read-to-write checks on the final results. `make handoff` collects and reads back the hand-off views: on this layout its scripts ran by hand and read every view back (`HANDOFF READBACK PASS`, `runs/handoff.rst`). Release 1.0, a clean-checkout `make signoff`
 and `signoff run --release` at both levels, has not been run, since the top is not signed off.
 
-Open, each in `signoff/pending` with its figure and cause (`runs/spe_balance.rst`):
-- Setup misses by 5.4 ps at SS on two stall paths, from `active_op[1]` into the flag input `flag_next[3]` of
-  `u_lane_7` and `u_lane_5`, where a long flag net reaches the buffers beside the east tiles. Sign-off times
-  them through the lane's views, which read 10.5 ps lower than flat timing there; flat, they meet by 5.1 and
-  9.1 ps.
-- 4 tile inputs exceed the lane views' 100 ps transition at SS (worst `u_lane_7/c0[29]`, 214.3 ps), and 11 cell
-  pins the kit's 320 ps (nine clock-gate `SE` pins on the scan enable's net, worst 342.3 ps). The repair on the
-  routed database judges the nets that it makes on the wire-load model, and every wire is then routed again,
-  so these long nets changed after it had judged them. A second round of that repair on the new extraction
-  is the next step.
+Open, in `signoff/pending` with its figure and cause (`runs/spe_second.rst`):
+- Sign-off's routing check finds six spacing misses on the top, corner spacing on M2 and M3 and end-of-line
+  spacing on M4, each between a net that the last local repair routed and a routed net that it held in
+  place as fixed special shapes, against which the router keeps no end-of-line or corner rule. The next
+  step is a second local routing in which the held nets beside the new wires are ordinary.
+
+The top's routed database is repaired on its extracted wires in four steps (`flow/spe/route_eco.tcl`,
+`route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`), and a clean `make
+signoff` would take about seven hours by the stage times of `spe_balance` and `spe_second`, most of it in
+the two rounds that route every net again.
 
 ## Building and testing
 
