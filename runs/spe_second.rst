@@ -163,9 +163,14 @@ pass on the third try's result: the 61 new nets and the 6,353 routed nets with a
 theirs stayed ordinary with their wires, and the rest were held. It read 598 violations at 20% and 30% of its
 first pass, 4 minutes in at 24.5 GB, and was stopped too. Both trials leave thousands of routed nets
 ordinary, and the router then works as on the whole design.
-The layout above is the third try's. The next attempt is a check pass that keeps ordinary only the nets with
-a shape on the same layer as a new wire and within the reach of the end-of-line and corner rules, far fewer
-than 6,353.
+
+A third trial kept ordinary only the routed nets with a shape on the same layer within 0.15 um of a new wire
+(1,443 nets): its first pass took 8 minutes and ended with 344 violations (end-of-line and its keep-out on M2
+to M6, and metal spacing) on wires that no pass had changed, against the 6 that sign-off finds on the same
+layout, so the router reads misses there that sign-off's check does not, and the trial was stopped in its
+second pass. The layout above is the third try's. None of the three trials' scripts is committed; a next
+attempt could give the local router's held nets their own guides and ordinary status only at the six places,
+or repair the six by hand in a scripted stage.
 
 Own checks and results
 ----------------------

@@ -75,8 +75,9 @@ and `signoff run --release` at both levels, has not been run, since the top is n
 Open, in `signoff/pending` with its figure and cause (`runs/spe_second.rst`):
 - Sign-off's routing check finds six spacing misses on the top, corner spacing on M2 and M3 and end-of-line
   spacing on M4, each between a net that the last local repair routed and a routed net that it held in
-  place as fixed special shapes, against which the router keeps no end-of-line or corner rule. The next
-  step is a second local routing in which the held nets beside the new wires are ordinary.
+  place as fixed special shapes, against which the router keeps no end-of-line or corner rule. Three
+  trials that left the routed nets beside the new wires ordinary were stopped, slow or with hundreds of
+  violations that sign-off does not find; the six are the open item of the next pass.
 
 The top's routed database is repaired on its extracted wires in four steps (`flow/spe/route_eco.tcl`,
 `route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`), and a clean `make
