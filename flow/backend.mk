@@ -21,8 +21,9 @@ endef
 # a level's own flow/LEVEL/global_route.tcl takes the place of the common one, and
 # its own flow/LEVEL/route_eco.tcl and route_eco_second.tcl repair the routed
 # database in two rounds that route every net again, route_vt.tcl swaps
-# threshold voltages, and route_eco_local.tcl and route_local.tcl repair once
-# more and route only the nets that changed, before the finish
+# threshold voltages, route_eco_local.tcl and route_local.tcl repair once more
+# and route only the nets that changed, and route_spacing.tcl routes again the
+# nets of any spacing marker beside them, before the finish
 define backend
 $(call backend_stage,$(1),5_1_grt.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl),4_cts.odb,$(2) \
   $(if $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl))
@@ -33,7 +34,9 @@ $(call backend_stage,$(1),5_4_eco.odb,flow/$(1)/route_eco_second.tcl,5_3_eco.odb
 $(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_7_local.odb,flow/$(1)/route_local.tcl,5_6_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_7_local.odb,$(2),ROUTED=5_7_local.odb),
+$(call backend_stage,$(1),5_8_spacing.odb,flow/$(1)/route_spacing.tcl,5_7_local.odb,$(2) flow/$(1)/spacing_check.tcl \
+  flow/$(1)/route_local.tcl flow/$(1)/routed_repair.tcl)
+$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_8_spacing.odb,$(2),ROUTED=5_8_spacing.odb),
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2)))
 $(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2))
 

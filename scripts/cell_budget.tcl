@@ -4,7 +4,7 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "6_final.
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) :
   "build/cell_budget/${level}_[file rootname $database].rpt"}]
 if {![file exists $out/$database]} {
-  utl::error FLW 190 "no database $out/$database"
+  utl::error FLW 207 "no database $out/$database"
 }
 read_database $out/$database
 set block [ord::get_db_block]

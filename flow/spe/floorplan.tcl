@@ -15,7 +15,7 @@ proc instances_of {master pattern} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 140 "expected one $master matching $pattern, found [llength $found]"
+    utl::error FLW 206 "expected one $master matching $pattern, found [llength $found]"
   }
   return [lindex $found 0]
 }

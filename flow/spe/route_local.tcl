@@ -1,7 +1,14 @@
 source flow/lib/setup.tcl
 source flow/spe/routed_repair.tcl
 
-read_database $out/5_6_eco.odb
+# the spacing rounds route their own databases with this script too
+set input 5_6_eco.odb
+set stage 5_7_local
+if {[info exists ::env(LOCAL_IN)]} {
+  set input $::env(LOCAL_IN)
+  set stage $::env(LOCAL_OUT)
+}
+read_database $out/$input
 set block [ord::get_db_block]
 
 set unrouted 0
@@ -16,7 +23,7 @@ utl::info FLW 189 "[expr {[llength $held] / 2}] routed nets held, $unrouted to r
 
 # the access points come from the repair's session, since the router finds
 # none for the held nets' pins (DRT-0300)
-detailed_route -output_drc $out/5_7_local.drc.rpt -or_seed 1 -verbose 1 -no_pin_access
+detailed_route -output_drc $out/$stage.drc.rpt -or_seed 1 -verbose 1 -no_pin_access
 release_held_nets $held
 
 if {![design_is_routed]} {
@@ -27,4 +34,4 @@ if {$antennas > 0} {
   utl::error FLW 199 "$antennas antenna violations after the local routing"
 }
 global_connect
-write_db $out/5_7_local.odb
+write_db $out/$stage.odb

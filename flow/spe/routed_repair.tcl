@@ -358,3 +358,75 @@ proc release_held_nets {held} {
     $wire attach $net
   }
 }
+
+proc wire_bounds {net} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set bounds {}
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![llength $bounds]} {
+        set bounds $box
+      }
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
+        [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+    }
+  }
+  return $bounds
+}
+
+# Guides over the global routing cells that a net's own wire crosses, layer by
+# layer, for a held net that is routed again beside a new one.
+proc guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set boxes {}
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      set x0 [lindex $xs [lsearch -sorted -integer -bisect $xs [$shape xMin]]]
+      set y0 [lindex $ys [lsearch -sorted -integer -bisect $ys [$shape yMin]]]
+      set x1 [lindex $xs [expr {[lsearch -sorted -integer -bisect $xs [expr {[$shape xMax] - 1}]] + 1}]]
+      set y1 [lindex $ys [expr {[lsearch -sorted -integer -bisect $ys [expr {[$shape yMax] - 1}]] + 1}]]
+      if {$x1 eq ""} {
+        set x1 [$die xMax]
+      }
+      if {$y1 eq ""} {
+        set y1 [$die yMax]
+      }
+      foreach layer $layers {
+        dict set boxes "[$layer getName] $x0 $y0 $x1 $y1" [list $layer [lindex $layers end] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  dict for {key guide} $boxes {
+    lassign $guide layer via_layer x0 y0 x1 y1
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set created [odb::dbGuide_create $net $layer $via_layer $box 0]
+    if {[$layer getName] eq "M1"} {
+      $created setIsConnectedToTerm 1
+    }
+  }
+}

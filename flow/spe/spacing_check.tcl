@@ -1,0 +1,69 @@
+source flow/lib/setup.tcl
+source flow/spe/routed_repair.tcl
+
+read_database $out/$::env(ROUTED)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set round $::env(ROUND)
+
+# The nets that the last routing session took are the ones that still have
+# guides, since that session dropped the held nets' guides.
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    lappend routed [$net getName]
+  }
+}
+
+# the router's checker over each of those nets, 1 um around its wires
+set markers {}
+set count 0
+foreach name $routed {
+  lassign [wire_bounds [$block findNet $name]] x0 y0 x1 y1
+  set report $out/5_8_round$round.$count.drc.rpt
+  drt::check_drc -box [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] \
+    -output_file $report -marker_name spacing_${round}_$count
+  set stream [open $report]
+  foreach {match type sources box layer} [regexp -all -inline \
+      {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]+) on Layer (\S+)} [read $stream]] {
+    set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $sources] {set net}]
+    foreach net $nets {
+      if {$net in $routed} {
+        dict set markers "$type $layer $box" $nets
+      }
+    }
+  }
+  close $stream
+  file delete $report
+  incr count
+}
+
+# Each marker's signal nets are routed again together, the held one on guides
+# drawn from its own wire, so that the router sees the rule between them.
+set reroute {}
+dict for {marker nets} $markers {
+  utl::info FLW 202 "round $round: $marker, [join $nets {, }]"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && $name ni $reroute} {
+      lappend reroute $name
+    }
+  }
+}
+utl::info FLW 203 "round $round: [llength $routed] nets checked, [dict size $markers] markers, [llength $reroute] nets to route again"
+
+set stream [open $out/5_8_round$round.markers w]
+puts $stream [dict size $markers]
+close $stream
+if {![llength $reroute]} {
+  exit
+}
+
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {![llength [$net getGuides]]} {
+    guides_from_wire $net
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+write_db $out/5_8_open$round.odb
