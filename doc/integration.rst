@@ -7,8 +7,11 @@ element exchanges halos with its four neighbours in x and y through the fabric, 
 router and is driven by a host through the register port. Its ports and registers are specified in the
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
-The top is not yet signed off. Figures below name the run and the layout commit that produced them; the
-last layout is that of the run ``spe_second`` (commit 810740d).
+Both levels pass sign-off on their last layouts, the lane in the run ``lane_signoff`` (commit bf1a570)
+and the top in the run ``spe_spacing`` (the stages of commit 0f342eb), but release 1.0, one clean build of
+both levels that passes, has not been made. Figures below name the run and the layout commit that produced
+them. The run ``spe_spacing`` routed 8 nets of ``spe_second``'s layout (commit 810740d) again and left its
+netlist unchanged, so figures of ``spe_second`` stand for it where no later figure is given.
 
 
 Pins

@@ -794,4 +794,6 @@ What has changed after the freeze is the layout flow and the constraints:
   scan input stays on ``scan_in[k]`` as in the RTL (Scan and clock gating).
 - The top's routed database is repaired on its extracted wires in four steps: two rounds that route every
   net again, a swap of the last setup and slew misses' cells to SLVT, and a last repair after which only the
-  changed nets are routed, the others held in place (runs ``spe_balance`` and ``spe_second``).
+  changed nets are routed, the others held in place (runs ``spe_balance`` and ``spe_second``). Rounds of
+  the router's own check then route again both nets of every spacing marker beside the newly routed wires,
+  since the router keeps no end-of-line or corner rule against held wires (run ``spe_spacing``).

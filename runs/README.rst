@@ -438,6 +438,24 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 0 (DRC), 6 (routing check)
      - 8,172.8
+   * - ``spe_spacing`` (``0f342eb``)
+     - spe
+     - spacing rounds on the local repair's database: 6, 1 and 1 markers routed again, none left in the fourth check, 9 min
+     - +14.1
+     - 0
+     - +10.2
+     -
+     - 0
+     - 8,172.8
+   * - ``spe_spacing``
+     - spe
+     - sign-off, SIGNOFF PASS, 29 passed, ``signoff/pending`` empty
+     - +14.1
+     -
+     - +10.2
+     -
+     - 0 (router), 0 (DRC), 0 (routing check)
+     - 8,172.8
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

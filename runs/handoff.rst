@@ -279,3 +279,12 @@ port group.
      - 301.1
      - 122.7
      - 73.1
+
+On the layout of ``spe_spacing``
+--------------------------------
+
+The same two scripts ran by hand on the final databases of the run ``spe_spacing`` (the top's stages of
+commit 0f342eb), ``collect.sh`` with 0f342eb as the source named in the manifest. Every LEF, Liberty and SDC
+readback passed (``HANDOFF READBACK PASS``). The mean clock arrivals at the reference registers are those of
+``spe_second`` in every mode and corner, to the 0.1 ps that the readback prints, and the top's netlist is
+the same file as ``spe_second``'s.

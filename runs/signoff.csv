@@ -22,7 +22,7 @@ spe,hold_slack_ns,0.010175
 spe,max_delays_ns,1.111
 spe,period_ns,1.111
 spe,power_mw,131.76
-spe,setup_slack_ns,0.014645
+spe,setup_slack_ns,0.014083
 spe,synth_cells,37588
 spe,timed_endpoints,53996
-spe,wire_length_um,962218
+spe,wire_length_um,962223

@@ -384,3 +384,40 @@ The other classes are unchanged. Of the 4,029 hold buffers, 1,616 stand on SRAM 
 buffers stand ahead of the tile trunk and one ahead of the root, the latter from the routed repair; seven
 stand ahead of tiles' buffers, all from the routed repair. The report is
 ``build/cell_budget/spe_balance.rpt``.
+
+On the layout of ``spe_spacing``
+--------------------------------
+
+The same script, unchanged in its classes, on the final database of the run ``spe_spacing`` (the layout
+that sign-off passed, stages of commit 0f342eb). No cell fit no origin, and no hold buffer fit no path
+class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - ``spe_balance``
+     - ``spe_spacing``
+   * - clock tree buffers and stage pads
+     - 1,394
+     - 1,394
+   * - clock delay buffers
+     - 2,474
+     - 2,474
+   * - hold buffers
+     - 4,029
+     - 4,030
+   * - setup and slew repair buffers
+     - 8,892
+     - 9,048
+   * - buffers beside the tiles
+     - 250
+     - 339
+   * - total
+     - 54,412
+     - 54,658
+
+The second routed repair and the local repair of ``spe_second`` added the 156 repair buffers and the 89
+buffers beside the tiles; the tree is unchanged. Of the 4,030 hold buffers, 1,616 stand on SRAM pins, 1,138
+on block ports, 720 on scan chains and 556 on functional paths inside the top. Delay and hold buffers
+together are 6,504 cells, 11.9% of the top's 54,658. The report is ``build/cell_budget/spe_6_final.rpt``.

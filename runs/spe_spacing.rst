@@ -1,0 +1,103 @@
+spe_spacing
+===========
+
+The fourth closure pass of the top, on the layout of ``spe_second`` (layout commit 810740d), whose sign-off
+left only routing open: 6 spacing misses, each between a net that the local repair had routed and a routed
+net that it held as fixed special shapes. The stage added here (``flow/spe/route_spacing.tcl``, database
+``5_8_spacing.odb``, commit 0f342eb) ran on that run's ``5_7_local.odb`` at eight threads, and the finish,
+GDS, views and sign-off followed with the commands of ``flow/backend.mk``.
+
+Cause
+-----
+
+The router applies no end-of-line and no corner spacing rule between its own wires and the shapes of a
+special net, so the local routing, which holds every other routed net as such shapes, could not see the
+misses that sign-off's routing check reports::
+
+    fail rules/Corner Spacing/M2: 1 in .../routing/violations.txt: _12113_ and net18448 at 61.933 164.565 um
+    fail rules/Corner Spacing/M3: 1 in .../routing/violations.txt: net13413 and net18827 at 75.843 238.939 um
+    fail rules/Lef58EolKeepOut/M4: 3 in .../routing/violations.txt: net19348 and net25131 at 192.425 45.552 um, ...
+    fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: net19348 and net25131 at 192.425 45.564 um
+
+On ``5_7_local.odb`` the M4 case is an end of line on one track: ``net25131``'s new M4 wire ends at x =
+192.405 um and the held ``net19348`` starts at 192.480 um. The M2 case is between ``net18448``'s new M2 wire
+and the M2 enclosure of ``_12113_``'s held via, both at pins of one cell (``_28563_/A`` and ``/B``).
+
+Fix
+---
+
+Each round runs the router's own checker (``drt::check_drc``) in a box 1 um around the wires of every net
+that the last routing took; those are the nets that still have guides, because the routing session drops
+the held nets' guides. Both signal nets of each marker lose their wires and are routed again together with
+every other net held, so the router sees the rule between them. The held net gets guides over the global
+routing cells that its own wire crosses, and the routing itself is ``route_local.tcl`` on the round's
+database. At most six rounds are run, and a marker left after them is reported and left to sign-off.
+
+The three routing rounds each ended with no router violation::
+
+    [INFO FLW-0203] round 1: 61 nets checked, 6 markers, 6 nets to route again
+    [INFO FLW-0202] round 2: Corner Spacing M3 (58.5900, 162.5990) - (58.6080, 162.6020), net13413, clock_gate_57_4_leaf_1_output
+    [INFO FLW-0203] round 2: 6 nets checked, 1 markers, 2 nets to route again
+    [INFO FLW-0202] round 3: Corner Spacing M3 (59.8500, 158.1530) - (59.8680, 158.1550), _08931_, clock_gate_57_4_leaf_1_output
+    [INFO FLW-0203] round 3: 2 nets checked, 1 markers, 2 nets to route again
+    [INFO FLW-0203] round 4: 2 nets checked, 0 markers, 0 nets to route again
+
+Each later round found one new marker beside a held net that the round before had routed again
+(``net13413`` runs 77 um, and its new route met the clock net ``clock_gate_57_4_leaf_1_output``, whose new
+route then met ``_08931_``). The stage took 9 minutes 13 seconds at a peak of 6.9 GB. The round-1 check of
+the committed script, run again on the same databases, read the same six markers, and each later round the
+same marker, so the committed stage repeats this layout.
+
+Results
+-------
+
+``signoff run signoff/spe.toml --record`` on the new final database, with ``signoff/pending`` empty::
+
+    PASS  routing      6 of 6 items passed, 648 s
+    PASS  drc          3 of 3 items passed, 1222 s
+    SIGNOFF PASS spe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``spe_second``
+     - ``spe_spacing``
+   * - verdict
+     - SIGNOFF OPEN (routing)
+     - SIGNOFF PASS
+   * - routing check markers
+     - 6
+     - 0
+   * - setup, SS (ps)
+     - +14.6
+     - +14.1
+   * - hold, FF (ps)
+     - +10.2
+     - +10.2
+   * - worst data slew, SS (ps, limit 320)
+     - 318.6
+     - 318.6
+   * - clock slew, TT (ps)
+     - 27.4
+     - 27.4
+   * - static IR drop, VDD
+     - 1.73%
+     - 1.73%
+   * - power (mW, *estimate*)
+     - 131.8
+     - 131.8
+   * - signal wire length (um)
+     - 962,218
+     - 962,223
+
+Setup moved by 0.6 ps because the clock net ``clock_gate_57_4_leaf_1_output`` was routed again. The final
+netlist is the same file, byte for byte, as that of ``spe_second``, so ``result_random``'s gate-level runs
+on it stand.
+
+The lane was not run again; its layout and its SIGNOFF PASS (commit bf1a570) are unchanged.
+
+Not checked here: the layout comes from a working build in which the first routed repair
+(``5_3_eco.odb``) is that of commit 8fbc937 and the stages after it ran by hand with the commands of
+``flow/backend.mk``. A clean ``make signoff`` at 0f342eb builds every stage afresh, and its layout can
+differ from this one.

@@ -9,44 +9,48 @@ times in the top (`spe`), which also holds twelve SRAMs.
 
 ![spe routed](runs/spe_final.png)
 
-The routed top, 273.3 x 308.1 um (run `spe_second` in `runs/README.rst`, layout commit 810740d): halo banks
+The routed top, 273.3 x 308.1 um (run `spe_spacing` in `runs/README.rst`, stages of commit 0f342eb): halo banks
 and planes in the west, the feeder strip, and the 2 x 4 array of routed lane tiles in the east, with cells
 coloured by kind and only the M6 and M7 wires drawn. The routed tile alone is `runs/lane_final.png`, and the
 placed top `runs/spe_placement.png`.
 
 ## Targets and results
 
-The top is not signed off, and release 1.0 has not been made. The top's last whole sign-off run, `signoff run
-signoff/spe.toml --record` on the layout of commit 810740d (`runs/spe_second.rst`), gives SIGNOFF OPEN (28 passed, open: routing):
-every check passes, setup (+14.6 ps at SS), hold, slew, LVS and DRC among them, but routing, which finds six
-spacing misses between nets that the last local repair routed and routed nets that it held in place; they
-are listed in `signoff/pending`. The project's own checks all pass on that layout (15 of 15), flat timing (+26.4 ps setup at SS, +8.2 ps hold at FF), flat insertion and skew (530.9 ps and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them. The
-lane tile is signed off (SIGNOFF PASS, commit bf1a570, with the views that bound its inputs' transition).
-Figures marked *estimate* rest on the SRAMs' typical-only views.
+Both levels pass sign-off on their last layouts, but the design is not yet signed off, because release
+1.0, one clean-checkout `make signoff` that passes at both levels, has not finished. The top's sign-off run,
+`signoff run signoff/spe.toml --record` on the layout of the run `spe_spacing` (`runs/spe_spacing.rst`), gives
+SIGNOFF PASS (29 passed) with `signoff/pending` empty: setup +14.1 ps at SS, hold +10.2 ps at FF, no slew
+miss, routing, DRC and LVS clean. That layout comes from a working build in which the first routed repair
+is that of commit 8fbc937 and the later stages ran by hand with the commands of `flow/backend.mk` at commit
+0f342eb, so a clean build can differ from it. The project's own checks all pass on it (`signoff checks: 17
+pass, 0 open, 0 fail`), flat timing (+25.9 ps setup at SS, +8.4 ps hold at FF), flat insertion and skew
+(530.9 ps and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them. The lane tile is signed off
+(SIGNOFF PASS, commit bf1a570, with the views that bound its inputs' transition). Figures marked *estimate*
+rest on the SRAMs' typical-only views.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.6 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +26.4 ps, meeting setup and hold at SS and FF in both modes | `lane_signoff`; `spe_second` | bf1a570; 810740d |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.2 ps, in both modes | `lane_signoff`; `spe_second` | bf1a570; 810740d |
-| the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 12.4 ps (mostly lower), hold within 17.6 ps (the views higher), at SS and FF, on the layout of `spe_balance` (not made again on `spe_second`'s) | `result_flat` | 8fbc937 |
-| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 810740d |
-| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 810740d |
-| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `result_random` (`make result-random`) | 810740d |
-| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_second` | 810740d |
-| clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_second` | 810740d |
-| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `lane_signoff`; `spe_second` | bf1a570; 810740d |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `lane_signoff`; `spe_second` | bf1a570; 810740d |
-| SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `spe_second` | 810740d |
-| channels between tiles | 12 um | 10.794 um | `spe_second` | 810740d |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_second` | 810740d |
-| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_second` | bf1a570; 810740d |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `lane_signoff`; `spe_spacing`, `result_flat` | bf1a570; 0f342eb |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.4 ps, in both modes | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 14.3 ps at SS and 11.2 ps at FF (the views lower in all but one group), hold within 17.5 ps at SS and 10.5 ps at FF (the views higher) | `result_flat` | 0f342eb |
+| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 0f342eb |
+| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 0f342eb |
+| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched (on the netlists of 810740d, which are byte for byte those of `spe_spacing`) | `result_random` (`make result-random`) | 810740d |
+| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
+| clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `spe_spacing` | 0f342eb |
+| channels between tiles | 12 um | 10.794 um | `spe_spacing` | 0f342eb |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_spacing` | 0f342eb |
+| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,678 in the final layout with the tree, repair and taps (54,412 in the cell budget of `spe_balance`) | `lane_signoff`, `spe_second`, `spe_cell_budget` | bf1a570, 810740d, 8fbc937 |
-| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean; sign-off's routing check finds 6 spacing misses (listed) | `lane_signoff`; `spe_second` | bf1a570; 810740d |
-| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_second` | 810740d |
+| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `lane_signoff`, `spe_spacing`, `spe_cell_budget` | bf1a570, 0f342eb |
+| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_spacing` | 0f342eb |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | c990603 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | 810740d; bf1a570 |
-| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | 810740d |
+| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | 0f342eb; bf1a570 |
+| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | 0f342eb |
 
 The cell counts are estimates in the requirements, and the locked counts (lane 52,000, spe 32,000) are a
 ceiling at twice each estimate, since synthesis settings alone move the count by half. The top is larger
@@ -57,7 +61,7 @@ the plan, and the clock tree's delay buffers and the hold and repair buffers com
 ## Closed and open
 
 RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. No pass through
-layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`) called for an RTL change. A
+layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`) called for an RTL change. A
 later RTL change needs a reason from a report or a failing test.
 
 Closed: the specification, interface, design review and integration notes; the bit-exact model and its
@@ -65,24 +69,21 @@ generated cases; the RTL of both levels at full size; the testbench, passing sig
 simulation, coverage and mutants at both levels; the random run at four seeds on the RTL and on both
 levels' netlists (`make result-random`); the two-element array test; the constraints by mode for both
 levels; both levels through routing, GDS and hand-off views; the lane's whole sign-off run, SIGNOFF PASS; the
-top's sign-off checks of setup, hold, slew, equivalence, RTL, structure, DRC, LVS, IR drop, power and
-clocks; flat timing of the whole design at SS and FF in both modes, every stall and operand path included;
+top's whole sign-off run on the layout of `spe_spacing`, SIGNOFF PASS; flat timing of the whole design at SS and FF in both modes, every stall and operand path included;
 flat clock insertion and skew (469.8 to 530.9 ps and 61.1 ps at SS) and clock slew at SS; the scan flush of
 both levels' final netlists; the four-state reset, SLVT, outline, channel, floorplan, bump source and
-read-to-write checks on the final results. `make handoff` collects and reads back the hand-off views: on this layout its scripts ran by hand and read every view back (`HANDOFF READBACK PASS`, `runs/handoff.rst`). Release 1.0, a clean-checkout `make signoff`
-and `signoff run --release` at both levels, has not been run, since the top is not signed off.
+read-to-write checks on the final results; the views against flat timing and the cell budget on the same
+layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `make handoff` collects and reads back the
+hand-off views: on this layout its scripts ran by hand and read every view back (`HANDOFF READBACK PASS`,
+`runs/handoff.rst`). `signoff/pending` is empty.
 
-Open, in `signoff/pending` with its figure and cause (`runs/spe_second.rst`):
-- Sign-off's routing check finds six spacing misses on the top, corner spacing on M2 and M3 and end-of-line
-  spacing on M4, each between a net that the last local repair routed and a routed net that it held in
-  place as fixed special shapes, against which the router keeps no end-of-line or corner rule. Three
-  trials that left the routed nets beside the new wires ordinary were stopped, slow or with hundreds of
-  violations that sign-off does not find; the six are the open item of the next pass.
-
-The top's routed database is repaired on its extracted wires in four steps (`flow/spe/route_eco.tcl`,
-`route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`), and a clean `make
-signoff` would take about seven hours by the stage times of `spe_balance` and `spe_second`, most of it in
-the two rounds that route every net again.
+Open: release 1.0. A clean-checkout `make signoff` at commit 0f342eb was started and has not finished, and
+`signoff run --release` has not been run at either level. The top's routed database is repaired on its
+extracted wires in five steps (`flow/spe/route_eco.tcl`, `route_eco_second.tcl`, `route_vt.tcl`,
+`route_eco_local.tcl` with `route_local.tcl`, and `route_spacing.tcl`), and a clean `make signoff` takes
+about seven hours by the stage times of `spe_balance`, `spe_second` and `spe_spacing`, most of it in the
+two rounds that route every net again. Its layout can differ from that of `spe_spacing`, and only its
+verdict signs the design off.
 
 ## Building and testing
 
