@@ -303,8 +303,9 @@ The lane's own sign-off constraints keep a ``BUFx4_ASAP7_75t_L`` driving cell on
 sign-off requires one. Before this limit the lane's views gave setup and
 hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
 flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
-timing (run ``spe_route``, commit 64ddbe5). With the limit, the views agree with flat timing within 12.4 ps on
-setup and 17.6 ps on hold at those pins (run ``result_flat``, layout commit 8fbc937).
+timing (run ``spe_route``, commit 64ddbe5). With the limit, the views agree with flat timing within 14.3 ps on
+setup and 17.5 ps on hold at those pins at SS, and within 11.2 ps and 10.5 ps at FF, reading lower on setup
+and higher on hold (``result_flat``, on the layout of the run ``spe_spacing``).
 
 
 Hand-off views

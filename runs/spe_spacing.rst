@@ -95,7 +95,13 @@ Setup moved by 0.6 ps because the clock net ``clock_gate_57_4_leaf_1_output`` wa
 netlist is the same file, byte for byte, as that of ``spe_second``, so ``result_random``'s gate-level runs
 on it stand.
 
-The lane was not run again; its layout and its SIGNOFF PASS (commit bf1a570) are unchanged.
+The lane was not rebuilt; its layout and its SIGNOFF PASS (commit bf1a570) are unchanged. The release bars
+were run on it once, ``signoff run signoff/lane.toml --release``, on the same working build::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release bars were not run, since they belong to the release build.
 
 Not checked here: the layout comes from a working build in which the first routed repair
 (``5_3_eco.odb``) is that of commit 8fbc937 and the stages after it ran by hand with the commands of

@@ -78,7 +78,7 @@ hand-off views: on this layout its scripts ran by hand and read every view back 
 `runs/handoff.rst`). `signoff/pending` is empty.
 
 Open: release 1.0. A clean-checkout `make signoff` at commit 0f342eb was started and has not finished, and
-`signoff run --release` has not been run at either level. The top's routed database is repaired on its
+`signoff run --release` has been run only on the lane's working layout (SIGNOFF PASS, `runs/spe_spacing.rst`), not on a release build. The top's routed database is repaired on its
 extracted wires in five steps (`flow/spe/route_eco.tcl`, `route_eco_second.tcl`, `route_vt.tcl`,
 `route_eco_local.tcl` with `route_local.tcl`, and `route_spacing.tcl`), and a clean `make signoff` takes
 about seven hours by the stage times of `spe_balance`, `spe_second` and `spe_spacing`, most of it in the
