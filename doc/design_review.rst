@@ -57,7 +57,9 @@ are those of the Specification, section Verification.
        88% of its rows.
      - Serious
      - A 32 um channel at about 44% of its rows, in a die of about 314 x 316 um.
-     - Channel utilization and congestion map of the placed top, in the run records. Not run yet.
+     - Channel utilization and congestion map of the placed top, in the run records: the floorplan check
+       reads 50% of the halo channel's rows used in the run ``spe_spacing``, and the placement records give
+       the global router's congestion.
    * - R6
      - The stall written as the AND of the flags holds the pipeline when everything is present.
      - Minor

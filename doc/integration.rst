@@ -7,11 +7,11 @@ element exchanges halos with its four neighbours in x and y through the fabric, 
 router and is driven by a host through the register port. Its ports and registers are specified in the
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
-Both levels pass sign-off on their last layouts, the lane in the run ``lane_signoff`` (commit bf1a570)
-and the top in the run ``spe_spacing`` (the stages of commit 0f342eb), but release 1.0, one clean build of
-both levels that passes, has not been made. Figures below name the run and the layout commit that produced
-them. The run ``spe_spacing`` routed 8 nets of ``spe_second``'s layout (commit 810740d) again and left its
-netlist unchanged, so figures of ``spe_second`` stand for it where no later figure is given.
+Both levels pass sign-off on their last layouts, the lane on that of commit bf1a570 (runs ``spe_closure``
+and ``spe_spacing``) and the top in the run ``spe_spacing`` (the stages of commit 0f342eb), but release 1.0,
+one clean build of both levels that passes, has not been made. Figures below name the run and the layout
+commit that produced them. The run ``spe_spacing`` routed 8 nets of ``spe_second``'s layout (commit 810740d)
+again and left its netlist unchanged.
 
 
 Pins
@@ -96,7 +96,7 @@ the ``clk`` pin to every flop and SRAM clock pin of the element, the tiles' flop
 clock with. The element's measured insertion, over all 26,420 clock pins of the flat design with extracted
 parasitics, is given below.
 
-.. list-table:: Flat insertion and skew, run ``spe_second``, layout commit 810740d
+.. list-table:: Flat insertion and skew, run ``spe_spacing``, stages of commit 0f342eb
    :header-rows: 1
    :widths: 10 22 12 12 22
 
@@ -121,8 +121,9 @@ port registers. The router's registers that drive and take the halo links and th
 clocked at that same mean arrival, that is, the router's insertion to those registers must equal the
 element's mean insertion at each corner, with the router's own skew inside its share of the budget. An
 offset between the two adds to the delay of one direction and takes it from the other. ``reg_clk`` has its
-own tree in the south strip. The register port's budgets of 2.5 ns each way count from its mean arrival,
-which no run has recorded on its own.
+own tree in the south strip. The register port's budgets of 2.5 ns each way count from its mean arrival at
+the register block's port registers, which the hand-off readback reads as 128.2 ps at SS and 75.2 ps at FF
+in ``func`` (run ``spe_spacing``).
 
 
 Array contract
@@ -270,14 +271,14 @@ tile, from its M5 pins to its cells.
      - 2.2%
      - 1.73% (12.1 mV)
      - the bump points
-     - ``spe_second``, 810740d
+     - ``spe_spacing``, 0f342eb
    * - ``lane``
      - 0.8%
      - 0.21% (1.45 mV)
      - its M5 supply pins
-     - ``lane_reroute`` sign-off, 61557ec
+     - ``spe_spacing``, lane bf1a570
 
-The element draws 131.8 mW with the workload's activity in the run ``spe_second``, against the plan's
+The element draws 131.8 mW with the workload's activity in the run ``spe_spacing``, against the plan's
 estimate of 150 to 200 mW. That figure counts the SRAMs at the 3 mW and 2 mW per macro of the requirements
 and is an estimate.
 
@@ -304,8 +305,8 @@ sign-off requires one. Before this limit the lane's views gave setup and
 hold at each input for a sharp edge, so the top's timing through them could not see the slow edge of a
 flag net that one buffer drove into four tiles, which made a tile's first cell take 453 ps in the flat
 timing (run ``spe_route``, commit 64ddbe5). With the limit, the views agree with flat timing within 14.3 ps on
-setup and 17.5 ps on hold at those pins at SS, and within 11.2 ps and 10.5 ps at FF, reading lower on setup
-and higher on hold (``result_flat``, on the layout of the run ``spe_spacing``).
+setup and 17.5 ps on hold at those pins at SS, and within 11.2 ps and 10.5 ps at FF, reading lower on setup in all
+but one group and higher on hold (``result_flat``, on the layout of the run ``spe_spacing``).
 
 
 Hand-off views
@@ -314,7 +315,9 @@ Hand-off views
 ``make handoff`` builds the views below from a clean checkout with the installed tools and writes them to
 ``build/handoff/``. Its manifest (``manifest.txt``) lists each file with its level, view, corner, the layout
 commit and the stage that made it, and ``SHA256SUMS`` holds their checksums. ``make handoff`` then reads
-every LEF, Liberty view and SDC file back. None of the views is kept in the repository.
+every LEF, Liberty view and SDC file back. None of the views is kept in the repository. On the layout of
+the run ``spe_spacing`` its two scripts ran by hand and read every view back (``HANDOFF READBACK PASS``);
+``make handoff`` itself has not run on that layout, since it would first rebuild the top's routed repair.
 
 .. list-table::
    :header-rows: 1

@@ -455,5 +455,4 @@ rules of the Pearlite-SPE Specification, section Arithmetic, and held until the 
 The lane has no reset port. The top drives ``flag_next`` to 0 during core reset, so the lane's flags clear at
 the first edge of the reset and the lane holds. Before the chains are stitched, the RTL ties ``scan_out`` low
 and leaves ``scan_in`` unread. The budgets of the lane's ports, and the input transition of 10 to
-100 ps for which the lane's views are computed, are derived in the Pearlite-SPE Specification, section Lane boundary
-budgets.
+100 ps for which the lane's views are computed, are derived in the Pearlite-SPE Specification, section Port budgets.

@@ -60,14 +60,15 @@ move a count by half. The measured counts:
    * - ``spe``
      - 16,000
      - 37,588 of its own, 37,608 with the tiles and SRAMs
-     - 54,678 with the clock tree, repair buffers and taps (``spe_second``, commit 810740d)
+     - 54,658 standard cells with the clock tree and repair buffers, taps, fill and decaps left out
+       (``spe_spacing``)
 
 The lane is under its estimate. The top is larger for three reasons. Its 10,431 flops matched the register
 inventory of about 10,000, but each ASAP7 flop has only an inverted output, so a register that feeds
 another register or a port directly takes an inverter (7,188 at the first synthesis). The halo buffers'
-selects had not been counted in the estimate. The clock tree's delay buffers (3,869) and the hold buffers
-(4,286 after the tree and 410 after global routing) come on top of the synthesized netlist (run
-``spe_route``).
+selects had not been counted in the estimate. The clock tree's delay buffers (2,474), the hold buffers
+(4,030) and the setup and slew repair buffers (9,048) come on top of the synthesized netlist (cell budget on
+the layout of the run ``spe_spacing``).
 
 
 Clocks, modes and corners
@@ -333,7 +334,7 @@ Edges in the table are advancing edges, counted from edge 0 at which the plane s
 
 The planned depth is 21 cycles, and three are spare for placement. An RTL assertion measures it in every
 bench run, and it read 21 in all ten runs of the top and all seven of the lane in the own checks of the run
-``spe_route``. A stalled plane read repeats the read
+``spe_spacing``. A stalled plane read repeats the read
 with its address held. A point captured by a tile input register at advancing edge s is on ``result`` after
 advancing edge s + 15 and is held there until the next advancing edge. The coefficients are constant while
 any point of a sweep is in a lane, because a sweep drains before the next one reads. The lane therefore
@@ -432,7 +433,7 @@ With halos on time and no backpressure, a sweep reads its 256 words at 256 conse
 last one 21 edges after its read, and the next sweep's first read follows that write. The sweep period is
 therefore 256 + 21 = 277 cycles, against a goal of at most 280. The workload run measures it as
 ``FIGURE sweep_cycles``, the mean number of cycles from the first output beat of one sweep to that of the
-next. It read 277 in the bench run ``workload`` of the top's sign-off in the run ``spe_route``.
+next. It read 277 in the bench run ``workload`` of the top's sign-off in the run ``spe_spacing``.
 
 Halo buffer depth
 -----------------
@@ -481,11 +482,11 @@ most 595 ps, to match the router, and the skew over the whole element is at most
 insertion as at most 300 ps from the pin to each tile's clock pin and at most 250 ps inside a tile, with 45
 ps of margin. The routed tile takes 173.2 to 194.8 ps at SS (run ``lane_reroute``, commit 61557ec), so the
 top's tree reaches each tile's pin that much earlier than its own flops and SRAMs, and the split of 300 ps
-does not bind. Only the flat measurement shows the skew. In the run ``spe_closure`` the tiles' pins came 72
-ps apart on the extracted wires, and flat insertion reached 597.9 ps with 110.3 ps of skew at SS; the tree of
+does not bind. Only the flat measurement shows the skew. On the layout of the run ``spe_closure`` the tiles' pins came 72
+ps apart on the extracted wires (read in the run ``spe_balance``), and flat insertion reached 597.9 ps with 110.3 ps of skew at SS; the tree of
 the run ``spe_balance`` and its balance on the routed wires brought them within the limits.
 
-.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_second``, commit 810740d
+.. list-table:: Flat insertion over 26,420 clock pins, run ``spe_spacing``, stages of commit 0f342eb
    :header-rows: 1
    :widths: 10 20 14 20
 
@@ -506,7 +507,7 @@ IR drop shares
 --------------
 
 The static drop is within 3% on each rail. The drops of the two levels add, so the limit is split as 2.2%
-in the top and 0.8% inside a tile (Power). The run ``spe_second`` measured 1.73% in the top at the bump
+in the top and 0.8% inside a tile (Power). The run ``spe_spacing`` measured 1.73% in the top at the bump
 points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pins.
 
 Port budgets
@@ -647,12 +648,12 @@ between a buffer for each tile column, so that the two legs have the same length
 the entry north beside the west column and east along that channel. Below each column buffer a buffer for
 each pair of rows drives one buffer beside each tile's pin. The tree's long nets take twice the layers'
 spacing, which keeps signal wires from coupling onto them. The balance takes the tiles' flops at 161 ps after
-their pin at SS, as the flat timing of the closed layout measured them, and the repair on the routed
+their pin at SS, as the flat timing of the run ``spe_balance`` measured them, and the repair on the routed
 database brings the tiles' pins together again on the extracted wires.
 
 The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
-corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.4 ps (run ``spe_second``); the
+corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.4 ps (run ``spe_spacing``); the
 first routed top had 34 pins over the limit on the long upper nets of its tree, the worst at 149.2 ps (run
 ``spe_route``).
 
@@ -670,7 +671,7 @@ The static drop is within 3% on each rail, and because the drops of the two leve
 in the top and 0.8% inside a tile. The tile's share was set from the plan's estimate of its density, 1.5 to
 2 times the die's, which its rails carry only over the short path from the M5 straps to the cells. The top
 keeps the larger share for the longer path from the bumps through M9 to M5, which carries the whole
-element's current. With the workload's activity the run ``spe_second`` measured 131.8 mW for the element,
+element's current. With the workload's activity the run ``spe_spacing`` measured 131.8 mW for the element,
 1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
 1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 
@@ -697,7 +698,9 @@ chain ends on a synchronizer's first stage. Once the top's clock tree is built, 
 stitched again in falling clock arrival at FF, each chain keeping its band, so that a scan hop goes to a
 flop clocked no later than its source. In the run ``spe_route`` the lane's 2,007 flops were on its four
 chains, the top's chains 0 to 7 held 3,301 flops each (1,294 of the top's and a tile's 2,007) and chain 8
-held 79, all 26,487 flops of the netlist. In that run the top's flops still preceded each tile.
+held 79, all 26,487 flops of the netlist. In that run the top's flops still preceded each tile; since the
+run ``spe_closure`` they follow it, and the scan flush of the run ``spe_spacing`` found the nine chains of the
+final netlist intact, 26,487 flops, and the lane's four, 2,007 flops.
 
 
 Verification
@@ -783,7 +786,8 @@ RTL freeze
 The RTL of both levels is frozen at commit ``6b9db4d``, the last change to ``rtl/``, after the first full
 pass of both levels through layout and sign-off, and no RTL change has been made after it so far. That pass
 called for none. Its worst flat path, a stall path from the core reset synchronizer into the far tiles' flag
-copies, misses through a weak long net into the tiles, which the layout can drive harder. A later RTL change
+copies, missed through a weak long net into the tiles (run ``spe_route``), which the layout then drove
+harder, and flat timing has met since the run ``spe_balance``. A later RTL change
 needs a reason from a report, a review or a failing test, given in its commit and in the run records.
 
 What has changed after the freeze is the layout flow and the constraints:

@@ -83,7 +83,7 @@ Results
      - 27.4
    * - static IR drop, VDD
      - 1.73%
-     - 1.73%
+     - 1.73% (12.1 mV)
    * - power (mW, *estimate*)
      - 131.8
      - 131.8
@@ -95,13 +95,53 @@ Setup moved by 0.6 ps because the clock net ``clock_gate_57_4_leaf_1_output`` wa
 netlist is the same file, byte for byte, as that of ``spe_second``, so ``result_random``'s gate-level runs
 on it stand.
 
-The lane was not rebuilt; its layout and its SIGNOFF PASS (commit bf1a570) are unchanged. The release bars
-were run on it once, ``signoff run signoff/lane.toml --release``, on the same working build::
+Own checks
+----------
+
+``scripts/signoff_checks.sh`` on the final results of both levels, after the top's sign-off run, ended with
+``signoff checks: 17 pass, 0 open, 0 fail``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - flat timing
+     - setup +25.9 ps at SS, hold +8.4 ps at FF, in ``func`` and ``shift`` (``result_flat``)
+   * - flat insertion and skew, ``clk``
+     - 469.8 to 530.9 ps (mean 499.3), skew 61.1 ps at SS; 288.4 to 323.2 ps (mean 303.2), skew 34.8 ps at FF
+   * - flat insertion and skew, ``reg_clk``
+     - 120.4 to 133.7 ps (mean 128.0), skew 13.3 ps at SS
+   * - clock slew at SS
+     - top 53.4 ps, lane 48.3 ps (limit 60)
+   * - SLVT share
+     - lane 14.0%, top 1.7%, top and eight tiles 11.0%
+   * - scan flush
+     - lane 4 chains, 2,007 flops; top 9 chains, 26,487 flops; all intact
+   * - four-state reset
+     - 627 checks, 0 misses
+   * - read-to-write depth
+     - 21 cycles in all 7 bench runs of the lane's sign-off and all 10 of the top's
+   * - outline, floorplan, channels, bump sources, array ring
+     - die 273.294 x 308.070 um, aspect 1.127; widest channel 10.794 um; halo channel rows 50% used; 144
+       points a rail; array ring 5 of 5
+
+The checks' own runs on bad inputs (``tests/checks/run.sh``) were not run on this layout.
+
+The lane
+--------
+
+The lane was not rebuilt; its layout is that of commit bf1a570, whose sign-off passed in the run
+``spe_closure``. The release bars were run on it once, ``signoff run signoff/lane.toml --release``, on the same
+working build::
 
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's release bars were not run, since they belong to the release build.
+Its figures: setup +39.8 ps at SS, hold +10.4 ps at FF, clock slew 27.0 ps at TT, IR drop 0.21% (1.45 mV, VDD),
+21,844 placed cells, 4,906 um2 of die, mutants 30 of 30 and 3 of 3 of the control set, line and branch
+coverage 100%, power 6.3 mW. The top's release bars were not run, since they
+belong to the release build.
 
 Not checked here: the layout comes from a working build in which the first routed repair
 (``5_3_eco.odb``) is that of commit 8fbc937 and the stages after it ran by hand with the commands of

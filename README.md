@@ -25,32 +25,33 @@ is that of commit 8fbc937 and the later stages ran by hand with the commands of 
 0f342eb, so a clean build can differ from it. The project's own checks all pass on it (`signoff checks: 17
 pass, 0 open, 0 fail`), flat timing (+25.9 ps setup at SS, +8.4 ps hold at FF), flat insertion and skew
 (530.9 ps and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them. The lane tile is signed off
-(SIGNOFF PASS, commit bf1a570, with the views that bound its inputs' transition). Figures marked *estimate*
+(SIGNOFF PASS on the layout of commit bf1a570, with the views that bound its inputs' transition, run
+`spe_closure`, and its release bars in `spe_spacing`). Figures marked *estimate*
 rest on the SRAMs' typical-only views.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `lane_signoff`; `spe_spacing`, `result_flat` | bf1a570; 0f342eb |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.4 ps, in both modes | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `spe_spacing`, `result_flat` | lane bf1a570; spe 0f342eb |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.4 ps, in both modes | `spe_spacing` | lane bf1a570; spe 0f342eb |
 | the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 14.3 ps at SS and 11.2 ps at FF (the views lower in all but one group), hold within 17.5 ps at SS and 10.5 ps at FF (the views higher) | `result_flat` | 0f342eb |
 | sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 0f342eb |
 | plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 0f342eb |
 | random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched (on the netlists of 810740d, which are byte for byte those of `spe_spacing`) | `result_random` (`make result-random`) | 810740d |
 | clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
 | clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
-| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `spe_spacing` | lane bf1a570; spe 0f342eb |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `spe_spacing` | lane bf1a570; spe 0f342eb |
 | SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `spe_spacing` | 0f342eb |
 | channels between tiles | 12 um | 10.794 um | `spe_spacing` | 0f342eb |
 | outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_spacing` | 0f342eb |
-| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `spe_spacing` | lane bf1a570; spe 0f342eb |
 | tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `lane_signoff`, `spe_spacing`, `spe_cell_budget` | bf1a570, 0f342eb |
-| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `lane_signoff`; `spe_spacing` | bf1a570; 0f342eb |
+| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `spe_spacing`, `spe_cell_budget` | lane bf1a570; spe 0f342eb |
+| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `spe_spacing` | lane bf1a570; spe 0f342eb |
 | power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_spacing` | 0f342eb |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | c990603 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `signoff run` | 0f342eb; bf1a570 |
-| line and branch coverage | 90% | spe 100% and 100% | `signoff run` | 0f342eb |
+| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `spe_spacing` | spe 0f342eb; lane bf1a570 |
+| line and branch coverage | 90% | spe 100% and 100%; lane 100% and 100% | `spe_spacing` | spe 0f342eb; lane bf1a570 |
 
 The cell counts are estimates in the requirements, and the locked counts (lane 52,000, spe 32,000) are a
 ceiling at twice each estimate, since synthesis settings alone move the count by half. The top is larger
