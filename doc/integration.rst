@@ -153,7 +153,7 @@ The 125 beats of the contract leave a margin of two beats. Counting all four que
 256 - 131 - 4 = 121 beats, which is not enough, because a stopped queue holds three or four beats and its
 room flag stays clear above two.
 
-.. list-table:: Two-element ring test at each fabric depth, seeds 1, 2 and 3, RTL of commit 6b9db4d, run at commit c990603
+.. list-table:: Two-element ring test at each fabric depth, seeds 1, 2 and 3, RTL of commit 6b9db4d, run ``array_depth``
    :header-rows: 1
    :widths: 14 50
 

@@ -748,8 +748,8 @@ An array test outside sign-off (``tests/array/run.sh``) connects two elements in
 queues on their x links, with the fabric's boundary beats on their y links. Every link has random gaps, and
 the two hosts start each command at different times. Each element runs two problems, each of LOAD, SEND,
 RUN of three sweeps and DISCARD, and every output beat is compared with the model's. The depths from 125
-down to 120 were last run at commit c990603 and the other two rows by the script's own runs in the own
-checks of the run ``spe_route``, all on the RTL of commit 6b9db4d:
+down to 120 were last run in the run ``array_depth`` and the other two rows by the script's own runs in the
+own checks of the run ``spe_spacing``, all on the RTL of commit 6b9db4d:
 
 .. list-table::
    :header-rows: 1

@@ -456,6 +456,15 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 0 (DRC), 0 (routing check)
      - 8,172.8
+   * - ``array_depth``
+     - two elements (RTL)
+     - ring test at fabric depths 125 to 120: completes down to 123 beats, deadlock at 122 and below
+     -
+     -
+     -
+     -
+     -
+     -
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

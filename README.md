@@ -49,7 +49,7 @@ rest on the SRAMs' typical-only views.
 | cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `spe_spacing`, `spe_cell_budget` | lane bf1a570; spe 0f342eb |
 | DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `spe_spacing` | lane bf1a570; spe 0f342eb |
 | power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_spacing` | 0f342eb |
-| fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `tests/array/run.sh` | c990603 |
+| fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `array_depth` (`tests/array/run.sh threshold`) | 831e816 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `spe_spacing` | spe 0f342eb; lane bf1a570 |
 | line and branch coverage | 90% | spe 100% and 100%; lane 100% and 100% | `spe_spacing` | spe 0f342eb; lane bf1a570 |
 
