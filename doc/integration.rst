@@ -18,8 +18,8 @@ Pins
 ====
 
 The outline is 273.294 x 308.070 um. Every signal pin of the top is on the west or the south edge, and the
-north and east edges carry none. The table gives the pin map of the abstract written by the run
-``spe_route``, with positions in um from the south-west corner of the die. The floorplan places each link's
+north and east edges carry none. The table gives the pin map of the abstract of the run
+``spe_spacing`` (its hand-off LEF), with positions in um from the south-west corner of the die. The floorplan places each link's
 pins beside its two halo banks, so a change of bank spacing moves a group along the edge but keeps the
 edge, the layers and the order. The LEF of the hand-off is the reference for every position.
 
@@ -41,22 +41,22 @@ edge, the layers and the order. The LEF of the hand-off is the reference for eve
      - xp link (``halo_xp_*``)
      - 258
      - M4 and M6
-     - y 136.7 to 161.2
+     - y 136.1 to 160.7
    * - west
      - ym link (``halo_ym_*``)
      - 258
      - M4 and M6
-     - y 89.9 to 114.5
+     - y 88.8 to 113.4
    * - west
      - yp link (``halo_yp_*``)
      - 258
      - M4 and M6
-     - y 43.0 to 67.6
+     - y 41.4 to 66.0
    * - west
      - output port (``out_*``)
      - 258
      - M4 and M6
-     - y 4.1 to 28.7
+     - y 3.3 to 27.9
    * - south
      - register port and its clock and reset (``reg_*``)
      - 77
