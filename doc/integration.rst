@@ -17,7 +17,7 @@ again and left its netlist unchanged.
 Pins
 ====
 
-The outline is 273.294 x 308.070 um. Every signal pin of the top is on the west or the south edge, and the
+The outline is 273.294 x 308.070 um (run ``spe_spacing``). Every signal pin of the top is on the west or the south edge, and the
 north and east edges carry none. The table gives the pin map of the abstract of the run
 ``spe_spacing`` (its hand-off LEF), with positions in um from the south-west corner of the die. The floorplan places each link's
 pins beside its two halo banks, so a change of bank spacing moves a group along the edge but keeps the

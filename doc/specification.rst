@@ -405,15 +405,16 @@ at an aspect of 1.05, which gives a core of 69.66 x 66.15 um and, with 1.08 um m
      - 3.024 on the west for the pins and 1.08 on the other sides
      - 273.294 x 308.070
    * - South strip under the halo zone
-     - 305.91 - 4 x 46.8 (banks) - 84.0 (planes) - 3.78 (gap below the planes)
-     - 30.9
+     - 305.91 - 4 x 46.8 (banks) - 3 x 0.54 (two rows between stacked banks) - 84.0 (planes) - 3.78 (gap
+       below the planes)
+     - 29.3
    * - Channel between facing plane SRAMs
      - (98.5 - 4 x 16.72) / 2
      - 15.81
 
 The aspect is 308.070 / 273.294 = 1.13, inside 1.0 to 1.3, and the die's 84,194 um\ :sup:`2` is within the
 locked outline goal of 85,000 um\ :sup:`2`. The tile's 4,906 um\ :sup:`2` is within its goal of 4,950
-um\ :sup:`2`. The run ``spe_route`` (commit 64ddbe5) measured the same outline, aspect 1.127.
+um\ :sup:`2`. The own checks of the run ``spe_spacing`` measured the same outline, aspect 1.127.
 
 The channels between tiles are 10.8 um, 1.2 um inside the limit of 12 um, and stay plain: the top's logic
 is kept out, and only buffers on nets that cross the array may stand in them. The run ``spe_route``
