@@ -126,7 +126,9 @@ Own checks
      - die 273.294 x 308.070 um, aspect 1.127; widest channel 10.794 um; halo channel rows 50% used; 144
        points a rail; array ring 5 of 5
 
-The checks' own runs on bad inputs (``tests/checks/run.sh``) were not run on this layout.
+Each own check then ran on its bad input (``tests/checks/run.sh`` on the lane's placed and floorplan
+databases, as ``make signoff`` runs it), and every one failed as it should (``0 checks did not fail on their
+bad input``).
 
 The lane
 --------
