@@ -41,7 +41,7 @@ Levels and names
 Lane i computes point i of each word. SLVT cells are at most 28% of the placed cells, and LVT cells are
 unrestricted.
 
-The cell counts of the table are the requirements' estimates. The limits locked for sign-off, 52,000 cells
+The cell counts of the table are estimates. The limits locked for sign-off, 52,000 cells
 for the lane and 32,000 for the top, are a ceiling at twice each estimate, because synthesis settings alone
 move a count by half. The measured counts:
 
@@ -514,8 +514,7 @@ points, and the lane's sign-off in the run ``lane_reroute`` 0.21% from its M5 pi
 Port budgets
 ------------
 
-The top's port budgets are the requirements' and are listed in the Pearlite-SPE Interface, section Port
-timing. They count from the mean clock arrival at the port registers. In ``func`` a halo link input leaves
+The top's port budgets are listed in the Pearlite-SPE Interface, section Port timing. They count from the mean clock arrival at the port registers. In ``func`` a halo link input leaves
 the element 1,111 - 445 - 33 = 633 ps to its first register, and an output takes 1,111 - 500 - 33 = 578 ps
 from its register to the pin. The register port's 2.5 ns each way leave 2,467 ps of the 5 ns period. In
 ``shift`` every port has 40% of the 10 ns period each way.
