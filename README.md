@@ -78,12 +78,15 @@ layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `make handoff` coll
 hand-off views: on this layout its scripts ran by hand and read every view back (`HANDOFF READBACK PASS`,
 `runs/handoff.rst`). `signoff/pending` is empty.
 
-Open: release 1.0. A clean-checkout `make signoff` at commit 0f342eb was started and has not finished, and
-`signoff run --release` has been run only on the lane's working layout (SIGNOFF PASS, `runs/spe_spacing.rst`), not on a release build. The top's routed database is repaired on its
-extracted wires in five steps (`flow/spe/route_eco.tcl`, `route_eco_second.tcl`, `route_vt.tcl`,
-`route_eco_local.tcl` with `route_local.tcl`, and `route_spacing.tcl`), and a clean `make signoff` takes
-about seven hours by the stage times of `spe_balance`, `spe_second` and `spe_spacing`, most of it in the
-two rounds that route every net again. Its layout can differ from that of `spe_spacing`, and only its
+Open: release 1.0. A clean-checkout `make signoff` at commit 0f342eb was started and has not finished. So
+far its lane passed sign-off (SIGNOFF PASS, 28 passed), and the files compared with the working build are
+the same byte for byte: the lane's final netlist and DEF, and the top's synthesized netlist and its
+placement, clock tree and first routed repair databases (`5_3_eco.odb`). `signoff run --release` has been
+run only on the lane's working layout (SIGNOFF PASS, `runs/spe_spacing.rst`), not on a release build. The
+top's routed database is repaired on its extracted wires in five steps (`flow/spe/route_eco.tcl`,
+`route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`, and
+`route_spacing.tcl`), and a clean `make signoff` takes about seven and a half hours at eight threads, most
+of it in the detailed routing and the two rounds that route every net again. Only the release run's
 verdict signs the design off.
 
 ## Building and testing
