@@ -86,9 +86,8 @@ run only on the lane's working layout (SIGNOFF PASS, `runs/spe_spacing.rst`), no
 top's routed database is repaired on its extracted wires in five steps (`flow/spe/route_eco.tcl`,
 `route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`, and
 `route_spacing.tcl`), and by the stage times measured so far a clean `make signoff` takes about seven and a
-half hours at eight threads, most
-of it in the detailed routing and the two rounds that route every net again. Only the release run's
-verdict signs the design off.
+half hours at eight threads, most of it in the detailed routing and the two rounds that route every net
+again. Only the release run's verdict signs the design off.
 
 ## Building and testing
 
