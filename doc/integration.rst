@@ -81,7 +81,8 @@ register port runs from west to east as ``reg_clk``, ``reg_rst_n``, ``reg_req``,
 ``scan_in[0]`` to ``scan_in[8]`` and ``scan_out[0]`` to ``scan_out[8]``, under the west tile column. South
 pins skip the tracks of the M5 power straps.
 
-The lane tile is 71.82 x 68.31 um. Its 326 functional pins are on M4 along its west face, toward the feeder
+The lane tile is 71.82 x 68.31 um. Its 326 functional pins (hand-off LEF of the run ``spe_spacing``) are on
+M4 along its west face, toward the feeder
 strip, from south to north in the order ``c0``, ``u``, ``c1``, ``zp``, ``zm``, ``clk``, ``flag_next``,
 ``yp``, ``ym``, ``xp``, ``xm`` and ``result``. Its scan pins are on M5 on its south edge near the west
 corner, and its supply pins are on M5.
@@ -250,7 +251,8 @@ The element is designed on the assumption that wafer integration feeds each rail
 on a 50 um grid with 16 um pads, VDD and VSS alternating, and this assumption is to be confirmed by wafer
 integration. The top's M8 and M9 straps lie on a 6.25 um pitch so that every pad covers two straps of its
 rail. Sign-off's ``power.sources`` names the M9 points under each pad, four along each strap that the pad
-covers, which gives 6 x 6 pads (18 of each rail) and 144 points a rail on the current outline. The points
+covers, which gives 6 x 6 pads (18 of each rail) and 144 points a rail on the current outline (own checks of the
+run ``spe_spacing``). The points
 are generated from the top's database by ``scripts/bump_sources.py``, which also compares a configuration
 with the database.
 

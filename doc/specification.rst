@@ -651,7 +651,7 @@ spacing, which keeps signal wires from coupling onto them. The balance takes the
 their pin at SS, as the flat timing of the run ``spe_balance`` measured them, and the repair on the routed
 database brings the tiles' pins together again on the extracted wires.
 
-The clock slew is at most 60 ps, the kit's limit, at each pin of the clock trees (buffers, clock gates and
+The clock slew is at most 60 ps, the specification's limit, at each pin of the clock trees (buffers, clock gates and
 clock pins). The tree is built to meet it at the slow corner, and it is measured on the final layout at each
 corner and mode. At SS the lane's worst pin is 48.3 ps and the top's 53.4 ps (run ``spe_spacing``); the
 first routed top had 34 pins over the limit on the long upper nets of its tree, the worst at 149.2 ps (run
