@@ -7,11 +7,11 @@ element exchanges halos with its four neighbours in x and y through the fabric, 
 router and is driven by a host through the register port. Its ports and registers are specified in the
 Pearlite-SPE Interface, and its sizes are derived in the Pearlite-SPE Specification.
 
-Both levels pass sign-off on their last layouts, the lane on that of commit bf1a570 (runs ``spe_closure``
-and ``spe_spacing``) and the top in the run ``spe_spacing`` (the stages of commit 0f342eb), but release 1.0,
-one clean build of both levels that passes, has not been made. Figures below name the run and the layout
-commit that produced them. The run ``spe_spacing`` routed 8 nets of ``spe_second``'s layout (commit 810740d)
-again and left its netlist unchanged.
+Both levels are signed off in release 1.0 (commit ef5a17f, run ``release_1.0``): one clean build of both
+levels, SIGNOFF PASS at both levels and with the release bars. Its layout is the same, file for file, as
+that of the runs ``spe_spacing`` (the top) and ``spe_closure`` (the lane, commit bf1a570), and figures below
+name the run and the layout commit that produced them. The run ``spe_spacing`` routed 8 nets of
+``spe_second``'s layout (commit 810740d) again and left its netlist unchanged.
 
 
 Pins

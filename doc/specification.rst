@@ -741,7 +741,8 @@ every output beat with the model's bit for bit.
 
 ``make result-random`` runs the random run at seeds 1 to 4 on the RTL and on the final netlists of both
 levels together, in Verilator with the kit's cell models and the project's SRAM models (record
-``result_random``). Each run moves 1,024 xm beats, 768 beats on each other link and 1,024 output beats, and
+``result_random``; repeated with the same beat and point counts on the netlists of release 1.0, record
+``release_1.0``). Each run moves 1,024 xm beats, 768 beats on each other link and 1,024 output beats, and
 compares 8,192 points.
 
 An array test outside sign-off (``tests/array/run.sh``) connects two elements in a ring through fabric

@@ -465,6 +465,24 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      -
      -
+   * - ``release_1.0`` (``ef5a17f``)
+     - lane
+     - clean-checkout ``make signoff``: SIGNOFF PASS, 28 passed; ``--release`` SIGNOFF PASS
+     - +39.8
+     -
+     - +10.4
+     -
+     - 0 (router), 0 (DRC), 0 (routing check)
+     - 2,822.3
+   * - ``release_1.0`` (``ef5a17f``)
+     - spe
+     - clean-checkout ``make signoff``, layout built at 0f342eb: SIGNOFF PASS, 30 passed; ``--release`` SIGNOFF PASS; own checks 17 pass
+     - +14.1
+     -
+     - +10.2
+     -
+     - 0 (router), 0 (DRC), 0 (routing check)
+     - 8,172.8
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -288,3 +288,11 @@ commit 0f342eb), ``collect.sh`` with 0f342eb as the source named in the manifest
 readback passed (``HANDOFF READBACK PASS``). The mean clock arrivals at the reference registers are those of
 ``spe_second`` in every mode and corner, to the 0.1 ps that the readback prints, and the top's netlist is
 the same file as ``spe_second``'s.
+
+In release 1.0
+--------------
+
+``make handoff`` and ``make handoff-bad-inputs`` ran in the release build (``release_1.0``, commit ef5a17f),
+on a layout that is the same, file for file, as ``spe_spacing``'s. Every LEF, Liberty and SDC readback
+passed (``HANDOFF READBACK PASS``), each readback's tables of the views against the netlists are the same
+files as in the readback above, and every readback failed on its spoiled view.

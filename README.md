@@ -16,42 +16,42 @@ placed top `runs/spe_placement.png`.
 
 ## Targets and results
 
-Both levels pass sign-off on their last layouts, but the design is not yet signed off, because release
-1.0, one clean-checkout `make signoff` that passes at both levels, has not finished. The top's sign-off run,
-`signoff run signoff/spe.toml --record` on the layout of the run `spe_spacing` (`runs/spe_spacing.rst`), gives
-SIGNOFF PASS (29 passed) with `signoff/pending` empty: setup +14.1 ps at SS, hold +10.2 ps at FF, no slew
-miss, routing, DRC and LVS clean. That layout comes from a working build in which the first routed repair
-is that of commit 8fbc937 and the later stages ran by hand with the commands of `flow/backend.mk` at commit
-0f342eb, so a clean build can differ from it. The project's own checks all pass on it (`signoff checks: 17
-pass, 0 open, 0 fail`), flat timing (+25.9 ps setup at SS, +8.4 ps hold at FF), flat insertion and skew
-(530.9 ps and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them. The lane tile is signed off
-(SIGNOFF PASS on the layout of commit bf1a570, with the views that bound its inputs' transition, run
-`spe_closure`, and its release bars in `spe_spacing`). Figures marked *estimate*
-rest on the SRAMs' typical-only views.
+**Release 1.0, commit ef5a17f: both levels are signed off.** One `make signoff` in a clean clone with an
+empty build folder (run `release_1.0`, `runs/release_1.0.rst`) built both levels from the RTL to GDS and
+hand-off views and gave SIGNOFF PASS at both levels (lane 28 passed, spe 30 passed), with `signoff/pending`
+empty; `signoff run --release` then passed at both levels. The top: setup +14.1 ps at SS, hold +10.2 ps at
+FF, no slew miss, routing, DRC and LVS clean. The project's own checks all pass (`signoff checks: 17 pass, 0
+open, 0 fail`), flat timing (+25.9 ps setup at SS, +8.4 ps hold at FF), flat insertion and skew (530.9 ps
+and 61.1 ps at SS) and clock slew at SS (53.4 ps) among them, and each failed on its bad input. In the same
+build, `make result-random` passed 8 of 8 runs and `make handoff` read every view back. The layout was built
+at commit 0f342eb, whose layout inputs equal ef5a17f's; at 0f342eb the top's sign-off failed only on a stale
+`signoff/pending` row, and at ef5a17f no stage was rebuilt (the record gives the whole time line). The
+layout is the same, file for file, as that of the working run `spe_spacing`. Figures marked *estimate* rest
+on the SRAMs' typical-only views.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `spe_spacing`, `result_flat` | lane bf1a570; spe 0f342eb |
-| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.4 ps, in both modes | `spe_spacing` | lane bf1a570; spe 0f342eb |
+| core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `release_1.0`, `result_flat` | ef5a17f |
+| hold at FF, 8 ps uncertainty | 0 ps | lane +10.4 ps; spe +10.2 ps (sign-off); flat +8.4 ps, in both modes | `release_1.0` | ef5a17f |
 | the tiles' views against flat timing at their flag and operand pins | about 10 ps | setup within 14.3 ps at SS and 11.2 ps at FF (the views lower in all but one group), hold within 17.5 ps at SS and 10.5 ps at FF (the views higher) | `result_flat` | 0f342eb |
-| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | sign-off bench, `test=workload` | 0f342eb |
-| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | bench, all runs | 0f342eb |
-| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched (on the netlists of 810740d, which are byte for byte those of `spe_spacing`) | `result_random` (`make result-random`) | 810740d |
-| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
-| clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `spe_spacing` | 0f342eb |
-| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `spe_spacing` | lane bf1a570; spe 0f342eb |
-| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `spe_spacing` | lane bf1a570; spe 0f342eb |
-| SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `spe_spacing` | 0f342eb |
-| channels between tiles | 12 um | 10.794 um | `spe_spacing` | 0f342eb |
-| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `spe_spacing` | 0f342eb |
-| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `spe_spacing` | lane bf1a570; spe 0f342eb |
-| tile utilization at the floorplan | 58% | 58.0% | `placement_4` | 2cda3d0 |
-| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `spe_spacing`, `spe_cell_budget` | lane bf1a570; spe 0f342eb |
-| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `spe_spacing` | lane bf1a570; spe 0f342eb |
-| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `spe_spacing` | 0f342eb |
+| sweep with halos on time (`FIGURE sweep_cycles`) | 280 cycles | 277 | `release_1.0`, sign-off bench, `test=workload` | ef5a17f |
+| plane read to plane write | 24 advancing cycles | 21, by the RTL assertion in every bench run | `release_1.0`, every bench run of both sign-off runs | ef5a17f |
+| random gaps on all links, random backpressure, bit-exact | no lost or repeated beat | pass at seeds 1 to 4 on the RTL and on both levels' final netlists: every link and the output port moved exactly the beats that the commands take and send, 8,192 points each, none mismatched | `release_1.0` (`make result-random`) | ef5a17f |
+| clock insertion, `clk` pin to every flop and SRAM, tiles' flops included | 595 ps | 469.8 to 530.9 ps at SS, 288.4 to 323.2 ps at FF (flat; 487.6 to 597.9 ps at SS in `spe_closure`) | `release_1.0` | ef5a17f |
+| clock skew over the flat design | 100 ps | 61.1 ps at SS, 34.8 ps at FF (110.3 ps at SS in `spe_closure`) | `release_1.0` | ef5a17f |
+| clock slew | 60 ps | sign-off at TT: lane 27.0 ps, spe 27.4 ps; at SS the lane's worst is 48.3 ps and the top's 53.4 ps (4 pins over and 87.1 ps in `spe_closure`) | `release_1.0` | ef5a17f |
+| static IR drop | 0.8% tile, 2.2% top | lane 0.21% at its M5 pins; spe 1.73% at the bump points | `release_1.0` | ef5a17f |
+| SLVT share | 28% of cells | lane 14.0%, spe 1.7%, the top and eight tiles 11.0% (final) | `release_1.0` | ef5a17f |
+| channels between tiles | 12 um | 10.794 um | `release_1.0` | ef5a17f |
+| outline aspect | 1.0 to 1.3 | 1.127 (273.3 x 308.1 um) | `release_1.0` | ef5a17f |
+| outline area (goal at RTL freeze) | lane 4,950 um2, top 85,000 um2 | lane 4,906 um2, top 84,194 um2 | `release_1.0` | ef5a17f |
+| tile utilization at the floorplan | 58% | 58.0% | `release_1.0` | ef5a17f |
+| cells | lane 26,000, top 16,000 (estimates) | lane 21,844 routed; top 37,588 synthesized and 54,658 standard cells in the final layout with the tree and repair buffers, taps, fill and decaps left out (cell budget on the same layout) | `release_1.0`, `spe_cell_budget` | ef5a17f |
+| DRC and LVS | clean | lane clean; spe DRC clean on the 174 of 868 windows that the check draws, LVS clean, routing check clean | `release_1.0` | ef5a17f |
+| power with the workload | 150 to 200 mW (plan) | 131.8 mW (sign-off, *estimate*) | `release_1.0` | ef5a17f |
 | fabric buffering per link and direction | 125 beats | two elements complete at 125 and 123 beats, deadlock at 122 | `array_depth` (`tests/array/run.sh threshold`) | 831e816 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `spe_spacing` | spe 0f342eb; lane bf1a570 |
-| line and branch coverage | 90% | spe 100% and 100%; lane 100% and 100% | `spe_spacing` | spe 0f342eb; lane bf1a570 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | spe 30 of 30 and 19 of 20; lane 30 of 30 and 3 of 3 drawn | `release_1.0` | ef5a17f |
+| line and branch coverage | 90% | spe 100% and 100%; lane 100% and 100% | `release_1.0` | ef5a17f |
 
 The cell counts are estimates in the requirements, and the locked counts (lane 52,000, spe 32,000) are a
 ceiling at twice each estimate, since synthesis settings alone move the count by half. The top is larger
@@ -65,29 +65,27 @@ RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change 
 layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`) called for an RTL change. A
 later RTL change needs a reason from a report or a failing test.
 
-Closed: the specification, interface, design review and integration notes; the bit-exact model and its
-generated cases; the RTL of both levels at full size; the testbench, passing sign-off's bench, gate
-simulation, coverage and mutants at both levels; the random run at four seeds on the RTL and on both
-levels' netlists (`make result-random`); the two-element array test; the constraints by mode for both
-levels; both levels through routing, GDS and hand-off views; the lane's whole sign-off run, SIGNOFF PASS; the
-top's whole sign-off run on the layout of `spe_spacing`, SIGNOFF PASS; flat timing of the whole design at SS and FF in both modes, every stall and operand path included;
-flat clock insertion and skew (469.8 to 530.9 ps and 61.1 ps at SS) and clock slew at SS; the scan flush of
-both levels' final netlists; the four-state reset, SLVT, outline, channel, floorplan, bump source and
-read-to-write checks on the final results; the views against flat timing and the cell budget on the same
-layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `make handoff` collects and reads back the
-hand-off views: on this layout its scripts ran by hand and read every view back (`HANDOFF READBACK PASS`,
-`runs/handoff.rst`). `signoff/pending` is empty.
+Closed: release 1.0 (commit ef5a17f, run `release_1.0`): both levels built from a clean checkout and
+signed off, SIGNOFF PASS at both levels in `make signoff` and with `signoff run --release`; the own checks,
+17 of 17, and each on its bad input; `make result-random` (8 of 8) and `make handoff` (`HANDOFF READBACK
+PASS`) in the same build. With it: the specification, interface, design review and integration notes; the
+bit-exact model and its generated cases; the RTL of both levels at full size; the testbench, passing
+sign-off's bench, gate simulation, coverage and mutants at both levels; the two-element array test and its
+depth sweep; the constraints by mode for both levels; flat timing of the whole design at SS and FF in both
+modes, every stall and operand path included; flat clock insertion and skew and clock slew at SS; the scan
+flush of both levels' final netlists; the four-state reset, SLVT, outline, channel, floorplan, bump source
+and read-to-write checks on the final results; the views against flat timing and the cell budget on the
+same layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `signoff/pending` is empty.
 
-Open: release 1.0. A clean-checkout `make signoff` at commit 0f342eb was started and has not finished. So
-far its lane passed sign-off (SIGNOFF PASS, 28 passed), and the files compared with the working build are
-the same byte for byte: the lane's final netlist and DEF, and the top's synthesized netlist and its
-placement, clock tree and first routed repair databases (`5_3_eco.odb`). `signoff run --release` has been
-run only on the lane's working layout (SIGNOFF PASS, `runs/spe_spacing.rst`), not on a release build. The
-top's routed database is repaired on its extracted wires in five steps (`flow/spe/route_eco.tcl`,
-`route_eco_second.tcl`, `route_vt.tcl`, `route_eco_local.tcl` with `route_local.tcl`, and
-`route_spacing.tcl`), and by the stage times measured so far a clean `make signoff` takes about seven and a
-half hours at eight threads, most of it in the detailed routing and the two rounds that route every net
-again. Only the release run's verdict signs the design off.
+Open, with no row in `signoff/pending`, since no limit is missed:
+- The tiles' views read within 14.3 ps (setup) and 17.5 ps (hold) of flat timing at SS, against an aim of
+  about 10 ps, which holds at FF only (`runs/result_flat.rst`). Flat timing, which the own checks run on
+  every release, meets setup and hold on those paths.
+- The top's DRC check draws 174 of the die's 868 windows; the others have not been checked.
+- The SRAMs have typical views only, so the top's timing and power are estimates.
+- A clean `make signoff` takes about six and a half hours of run time at eight threads to build both
+  levels, most of it in the top's detailed routing and the two routed repairs that route every net again,
+  and about an hour more for both sign-off runs and the own checks (`runs/release_1.0.rst`).
 
 ## Building and testing
 
