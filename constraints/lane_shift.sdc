@@ -3,8 +3,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is not held by case analysis here. It is the one mode in
+# which it switches, so its paths into every scan flop's SE pin and every clock
+# gate's test enable are timed here, at the shift period, with the input
+# budget of the other inputs below.
 
 source constraints/lane_common.sdc
 
