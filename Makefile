@@ -42,9 +42,11 @@ $(OUT)/$(1)/1_synth.v: $(OUT)/$(1)/1_synth.v.stamp
 	grep -m1 -E " cells$$$$" $(OUT)/$(1)/1_synth.stat
 endef
 
-# $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
+# $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings;
+# further inputs that the flow builds are prerequisites too, so that a parallel
+# make finishes them first
 define stage
-$(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4)
+$(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4) $(filter $(OUT)/%,$(5))
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) \
 	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(call TOOLS,$(1))
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp

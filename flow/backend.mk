@@ -7,7 +7,7 @@ BACKEND_INPUTS = $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sd
 
 # $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
 define backend_stage
-$(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4)
+$(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4) $(filter $(OUT)/%,$(5))
 	@mkdir -p $$(@D)
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) $(call BACKEND_INPUTS,$(1))
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
@@ -20,18 +20,21 @@ endef
 # $(1) level, $(2) views of hardened blocks, $(3) further inputs of the GDS, $(4) its stream settings;
 # a level's own flow/LEVEL/global_route.tcl takes the place of the common one, and
 # its own flow/LEVEL/route_eco.tcl and route_eco_second.tcl repair the routed
-# database in two rounds that route every net again, route_vt.tcl swaps
-# threshold voltages, route_eco_local.tcl and route_local.tcl repair once more
-# and route only the nets that changed, and route_spacing.tcl routes again the
-# nets of any spacing marker beside them, before the finish
+# database in two rounds, each followed by route_local.tcl, which routes only
+# the nets that the repair changed, route_vt.tcl swaps threshold voltages,
+# route_eco_local.tcl and route_local.tcl repair once more in the same way, and
+# route_spacing.tcl routes again the nets of any spacing marker beside the
+# nets of all three local routings, before the finish
 define backend
 $(call backend_stage,$(1),5_1_grt.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl),4_cts.odb,$(2) \
   $(if $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl))
 $(call backend_stage,$(1),5_2_route.odb,flow/lib/detail_route.tcl,5_1_grt.odb,$(2))
 $(if $(wildcard flow/$(1)/route_eco.tcl),
-$(call backend_stage,$(1),5_3_eco.odb,flow/$(1)/route_eco.tcl,5_2_route.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),5_4_eco.odb,flow/$(1)/route_eco_second.tcl,5_3_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
+$(call backend_stage,$(1),5_3_eco.odb,flow/$(1)/route_eco.tcl,5_2_route.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
+$(call backend_stage,$(1),5_3_local.odb,flow/$(1)/route_local.tcl,5_3_eco.odb,$(2) flow/$(1)/routed_repair.tcl,LOCAL_IN=5_3_eco.odb LOCAL_OUT=5_3_local)
+$(call backend_stage,$(1),5_4_eco.odb,flow/$(1)/route_eco_second.tcl,5_3_local.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
+$(call backend_stage,$(1),5_4_local.odb,flow/$(1)/route_local.tcl,5_4_eco.odb,$(2) flow/$(1)/routed_repair.tcl,LOCAL_IN=5_4_eco.odb LOCAL_OUT=5_4_local)
+$(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_local.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_7_local.odb,flow/$(1)/route_local.tcl,5_6_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),5_8_spacing.odb,flow/$(1)/route_spacing.tcl,5_7_local.odb,$(2) flow/$(1)/spacing_check.tcl \
@@ -43,7 +46,7 @@ $(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2)
 # the abstract and the netlist come with the final database
 $(OUT)/$(1)/final/$(1).lef $(OUT)/$(1)/final/$(1).v: $(OUT)/$(1)/6_final.odb ;
 
-$(OUT)/$(1)/6_final.gds.stamp: FORCE $(OUT)/$(1)/6_final.odb
+$(OUT)/$(1)/6_final.gds.stamp: FORCE $(OUT)/$(1)/6_final.odb $(filter $(OUT)/%,$(3))
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/6_final.odb $(OUT)/$(1)/6_final.def flow/lib/stream.py flow/lib/platform.tcl $(3)
 $(OUT)/$(1)/6_final.gds: $(OUT)/$(1)/6_final.gds.stamp
 	@echo "6_final.gds $(1)"
