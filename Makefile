@@ -28,7 +28,8 @@ flow: lane spe
 # Every result has a stamp beside it that holds the content hashes of its inputs,
 # among them the result before it; the stamp is rewritten only when a hash
 # changes, so a result is rebuilt on a change of content, not of date, and an
-# unchanged result stops the rebuild there.
+# unchanged result stops the rebuild there. The stages read only the functional
+# constraints, so the shift mode's, which only sign-off reads, are left out.
 
 # $(1) level, $(2) RTL files, $(3) views of hardened blocks
 define synthesis
@@ -48,7 +49,7 @@ endef
 define stage
 $(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4) $(filter $(OUT)/%,$(5))
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) \
-	  $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(call TOOLS,$(1))
+	  $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_common.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $(call TOOLS,$(1))
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
 	@echo "$(2) $(1)"
 	BLOCK=$(1) OUT=$(OUT)/$(1) NUM_CORES=$(call threads,$(1)) $(6) \

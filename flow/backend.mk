@@ -3,7 +3,7 @@
 # thread count, held in the stamps, so that a rerun routes alike.
 BACKEND_THREADS ?= 8
 BACKEND_TOOLS := openroad=$(OPENROAD_VERSION) threads=$(BACKEND_THREADS)
-BACKEND_INPUTS = $(LIBRARY) flow/$(1)/setup.tcl $(wildcard constraints/$(1)_*.sdc) /opt/signoff/sdc.tcl $(BACKEND_TOOLS)
+BACKEND_INPUTS = $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_common.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $(BACKEND_TOOLS)
 
 # $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
 define backend_stage
