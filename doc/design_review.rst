@@ -5,7 +5,9 @@ Pearlite-SPE Design Review
 The plan was reviewed before any design work by reviewers who had no part in it and worked from the
 requirements and the plan alone. They worked concrete cases through it and reported only faults that they
 could show. R1 to R13 are the findings of the first review and S1 to S4 those of a second review of the
-plan. N1 was noted for the specification. A serious finding breaks function or closure, and a minor one is
+plan. N1 was noted for the specification. P1 to P3 are the findings of a review of the power change after
+release 1.0 (the stage enables, the lanes' copy of the flags and the SRAM clock gates), made in the same way
+from the requirements and the changed Specification alone. A serious finding breaks function or closure, and a minor one is
 an error of text, a rule left open or a budget left underived. Each fix is carried by the Pearlite-SPE
 Specification, the Pearlite-SPE Interface or the Pearlite-SPE Integration Notes. The bench runs named below
 are those of the Specification, section Verification.
@@ -141,3 +143,29 @@ are those of the Specification, section Verification.
        ``reg_ack`` against the edge at which the core serves again.
      - ``reset_core`` and ``reset_both``, in every clk cycle of a register request, each outcome checked
        against those bounds.
+   * - P1
+     - The lane stages were not numbered. Read with stage 0 as the tile input register, the assertion on
+       the lanes' copy covered stage 15 too and would fire falsely when the room flag holds the top in the
+       last cycles of a drain with the last point on stage 15, which the write register takes while the
+       lanes hold. Read the other way, ``lane_active_next`` left out the tile input register.
+     - Minor
+     - The Specification numbers the stages 0 to 15, sets ``lane_active_next`` over the second register,
+       the feeder output register and stages 0 to 14, and the assertion ``lanes_run_with_points`` covers the
+       feeder output register and stages 0 to 14, as the RTL has it.
+     - The assertion in every bench run, among them the runs with random and with alternating output
+       backpressure, and the bench itself, bit-exact against the model.
+   * - P2
+     - An enable stuck open (``lane_active_next`` tied to 1, a stage enable reduced to ``advance`` or an
+       SRAM gate tied to 1) changes no output beat, so no bench run can catch it.
+     - Minor
+     - None in the bench. Such a mutant is the design before the change and changes only power. Sign-off's
+       mutant check replaces a mutant that a proof shows to change no output, as it does for a
+       power-saving enable, and the power figure of sign-off's workload is the check on the enables.
+     - Sign-off's mutants and power checks.
+   * - P3
+     - The SRAMs' access figure of 27% to 40% holds only over the whole workload run. In a sweep every
+       SRAM is accessed in at least 256 of 277 cycles, so in sweeps without pauses the gates save about
+       2 mW, not the 20 mW that the whole run shows.
+     - Minor
+     - The Specification gives both figures and states that the enables save power only outside sweeps.
+     - The power record of the change, which gives the workload's figures.

@@ -247,6 +247,14 @@ The project's simulation models of both macros replace the word on a write. The 
 word. Because read data is defined only after an edge with ``ce_in`` high and ``we_in`` low, a stalled read
 keeps ``ce_in`` asserted.
 
+Each wrapper clocks its macro through a clock gate enabled by the macro's ``ce_in``, so the macro sees an
+edge only in a cycle with an access, and its read data stays on its pins until the next one. The kit's
+views charge the clock pin's energy at every edge, whether or not ``ce_in`` is high. Over the whole
+workload run of release 1.0, with its LOAD, SEND, four sweeps and idle cycles, the macros were accessed in
+27% to 40% of the cycles, while within a sweep each is accessed in at least 256 of 277. Each gate drives a
+leaf buffer beside the macro's clock pin, whose 25 fF the gate does not drive alone within the clock slew
+limit, and sign-off times the path from ``ce_in`` into the gate's enable.
+
 
 Commands
 ========
@@ -344,10 +352,11 @@ needs no delay line for them.
 Stall
 =====
 
-All pipeline registers of the top and of the eight lanes advance together or hold together. The pipeline
-advances at an edge only when all five stall flags are set: the halo flags of xm, xp, ym and yp and the room
-flag of the result queue. The top computes ``flag_next``, the flags' next state, from registered state only.
-The top and each lane register a copy of it at each edge and decode ``advance`` locally as the AND of that
+The pipeline of the top and of the eight lanes advances as one. It advances at an edge only when all five
+stall flags are set: the halo flags of xm, xp, ym and yp and the room flag of the result queue. A stage
+register takes its input only at an advancing edge at which a point enters it, and otherwise holds (Stage
+enables). The top computes ``flag_next``, the flags' next state, from registered state only. The top and
+each lane register a copy of it at each edge and decode ``advance`` locally as the AND of that
 copy. Each lane drives the enables of its stage clock gates from its decode. The only paths from the top's
 control into the tiles thus carry ``flag_next``, and they have a full cycle.
 
@@ -358,6 +367,42 @@ LOAD). No halo flag is needed while a sweep drains or the element is idle. Beats
 order, and a beat written before an earlier one counts only when all earlier beats are written. The room
 flag follows the rule in Result queue depth below. During core reset ``flag_next`` is 0, and the copies
 clear at the first edge in reset.
+
+Stage enables
+-------------
+
+The sequencer's valid pipeline marks each stage that holds a point. The stage registers outside the lanes
+are clocked through gates enabled by ``advance`` and the valid bit of their input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40
+
+   * - Registers
+     - Enabled at an advancing edge when
+   * - Feeder read register and second register
+     - the plane's read data or the read register holds a point (``read_stage_valid``)
+   * - Feeder output register and coefficients
+     - the second register holds a point of a sweep (``feeder_input_valid``)
+   * - Top write register
+     - a point enters it (``write_input_valid``): the lanes' output in RUN, the read register in SEND and
+       the xm halo word in LOAD
+
+The lane stages are numbered from 0, the tile input register, to 15, the register that drives ``result``.
+The lanes receive their own copy of the flags' next state, in which the room flag is also cleared while
+``lane_active_next`` is low. ``lane_active_next`` is set while a point of a sweep is in the second
+register, the feeder output register or lane stages 0 to 14, from registered state only, so it can keep the
+lanes advancing one edge longer than needed but never holds them while a point must move inside them. A
+point on stage 15 is taken by the write register at the top's next advancing edge whether or not the lanes
+advance. The lanes therefore advance with the top at every edge at which a point of a sweep moves into or
+through them, and hold while the element idles, loads, sends or discards. An RTL assertion
+(``lanes_run_with_points``) checks in every bench run that the lanes' copy was set at each edge at which a
+point was in the feeder output register or lane stages 0 to 14. The enables move none of a point's edges,
+so the read-to-write depth stays at 21 cycles.
+
+The enables save power only outside sweeps. In a sweep every SRAM is accessed in at least 256 of its 277
+cycles, and the lanes and the feeder advance as before, so a run of sweeps without pauses draws nearly
+what it drew without them.
 
 
 Sizes and margins
@@ -641,9 +686,11 @@ tree serves only the register side in the south strip. Registers at the element'
 mean arrival.
 
 The top's tree is built by its own script. Each clock gate's flops are split into regions of at most 20 um,
-and each region has its own copy of the gate, with a subtree of leaves and buffer levels below it. Every
-group (gate copy, free registers, SRAMs) has the same number of stages, and delay buffers bring the groups'
-mean arrivals together. The tiles' clock pins are reached through a trunk in the middle row channel, midway
+and each region has its own copy of the gate, with a subtree of leaves and buffer levels below it. Each
+SRAM's gate heads a group of its own, with a leaf at the macro's pin. Every group (gate copy, free
+registers) has the same number of stages, and delay buffers bring the groups' mean arrivals together. Behind
+a gate that drives a single stage the delay buffers stand between the gate and that stage, so that they stop
+with the gate's registers. The tiles' clock pins are reached through a trunk in the middle row channel, midway
 between a buffer for each tile column, so that the two legs have the same length; the trunk's feed runs from
 the entry north beside the west column and east along that channel. Below each column buffer a buffer for
 each pair of rows drives one buffer beside each tile's pin. The tree's long nets take twice the layers'
@@ -688,8 +735,9 @@ Scan and clock gating
 Every flop is a scan flop (``SDFH``). The flow replaces each ``DFFHQN`` with an ``SDFH`` after the floorplan
 and stitches the chains by location after global placement. The chains invert. Clock gates are ``ICG``
 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The pipeline's stage registers
-are clocked through gates enabled by ``advance``, and the wide registers with enables (halo registers,
-register map, coefficient table) are gated too.
+are clocked through gates enabled by ``advance`` and the valid bit of their input (Stage enables), each
+SRAM through a gate enabled by its ``ce_in`` (Memories), and the wide registers with enables (halo
+registers, register map, coefficient table) are gated too.
 
 There are nine chains at the top ports. Chain k (0 to 7) runs from ``scan_in[k]`` through the four chains
 of tile k in series and then through a band of the top's own ``clk`` flops into ``scan_out[k]``, so each
@@ -784,12 +832,22 @@ minimum length holds the core in reset for four edges, and no port can show the 
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``6b9db4d``, the last change to ``rtl/``, after the first full
-pass of both levels through layout and sign-off, and no RTL change has been made after it so far. That pass
-called for none. Its worst flat path, a stall path from the core reset synchronizer into the far tiles' flag
+The RTL of both levels was frozen at commit ``6b9db4d`` after the first full pass of both levels through
+layout and sign-off, and release 1.0 was built from it. That pass called for no RTL change. Its worst flat path, a stall path from the core reset synchronizer into the far tiles' flag
 copies, missed through a weak long net into the tiles (run ``spe_route``), which the layout then drove
 harder, and flat timing has met since the run ``spe_balance``. A later RTL change
 needs a reason from a report, a review or a failing test, given in its commit and in the run records.
+
+After release 1.0 the top's RTL was changed for power, each change on a line of the power report of the
+release's sign-off (run ``power_breakdown``). The lane's RTL is unchanged.
+
+- The SRAM wrappers gate each macro's clock with its ``ce_in`` (Memories). The report charged the twelve
+  SRAMs 30.9 mW of clock-pin energy at every edge, with ``ce_in`` high in 27% to 40% of the cycles
+  (``u_halo_xp.u_bank0.u_ram.ce_in`` at a duty of 0.27).
+- The feeder's registers, the top's write register and the lanes' copy of the flags follow the valid
+  pipeline (Stage enables). The report had the feeder's operand and read register gates enabled in every
+  cycle of the workload, idle cycles included, and every stage gate of the lane enabled at a duty of 0.998
+  (``g_product_centre_delay[0].u_gate.u_icg.ENA``), while sweeps took about 30% of the cycles.
 
 What has changed after the freeze is the layout flow and the constraints:
 
@@ -797,8 +855,9 @@ What has changed after the freeze is the layout flow and the constraints:
   ``max_transition`` of 100 ps (Port budgets).
 - The top's scan chains follow each tile into ``scan_out[k]`` instead of preceding it, so each tile's first
   scan input stays on ``scan_in[k]`` as in the RTL (Scan and clock gating).
-- The top's routed database is repaired on its extracted wires in four steps: two rounds that route every
-  net again, a swap of the last setup and slew misses' cells to SLVT, and a last repair after which only the
-  changed nets are routed, the others held in place (runs ``spe_balance`` and ``spe_second``). Rounds of
+- The top's routed database is repaired on its extracted wires in four steps: two rounds, a swap of the
+  last setup and slew misses' cells to SLVT, and a last repair. After each repair only the changed nets are
+  routed, the others held in place (runs ``spe_balance`` and ``spe_second``; release 1.0 routed every net
+  again after each of the first two rounds). Rounds of
   the router's own check then route again both nets of every spacing marker beside the newly routed wires,
   since the router keeps no end-of-line or corner rule against held wires (run ``spe_spacing``).

@@ -2,6 +2,8 @@ module feeder (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         advance,
+  input  logic         read_stage_valid,
+  input  logic         input_valid,
   input  logic [255:0] plane_data,
   input  logic [255:0] halo_xm,
   input  logic [255:0] halo_xp,
@@ -31,7 +33,7 @@ module feeder (
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & read_stage_valid),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -66,7 +68,7 @@ module feeder (
 
     clock_gate u_slice_gate (
       .clk(clk),
-      .enable(advance),
+      .enable(advance & input_valid),
       .test_enable(scan_en),
       .gated_clk(slice_clk)
     );
@@ -95,7 +97,7 @@ module feeder (
 
   clock_gate u_coefficient_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & input_valid),
     .test_enable(scan_en),
     .gated_clk(coefficient_clk)
   );

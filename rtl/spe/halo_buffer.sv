@@ -102,6 +102,7 @@ module halo_buffer #(
 
   halo_ram u_bank0 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_read[0] | bank_write[0]),
     .write(bank_write[0]),
     .address(6'(bank_address[0])),
@@ -111,6 +112,7 @@ module halo_buffer #(
 
   halo_ram u_bank1 (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(bank_read[1] | bank_write[1]),
     .write(bank_write[1]),
     .address(6'(bank_address[1])),

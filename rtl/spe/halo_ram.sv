@@ -1,5 +1,6 @@
 module halo_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -7,8 +8,20 @@ module halo_ram (
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_ram (
+  // The macro's clock stops in every cycle without an access. Its view charges
+  // the clock pin at every edge whether or not ce_in is high, and the read
+  // data needs no edge to stay on its pins.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -28,7 +28,11 @@ module sequencer (
   output logic [31:0] sweep_bound_hi,
   output logic [31:0] sweep_c0,
   output logic [31:0] sweep_c1,
-  output logic        push
+  output logic        push,
+  output logic        read_stage_valid,
+  output logic        feeder_input_valid,
+  output logic        write_input_valid,
+  output logic        lane_active_next
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -270,6 +274,15 @@ module sequencer (
   assign feeder_first = second_first_q;
   assign feeder_last = second_last_q;
 
+  // Stage registers load only when a point enters them, so the feeder and the
+  // lanes hold whenever the element idles, loads or sends. The lanes' copy of
+  // the flags is predicted from registered state without advance, which can
+  // only keep them running one edge longer than needed.
+  assign read_stage_valid = read_valid_q | register_valid_q;
+  assign feeder_input_valid = second_valid_q;
+  assign write_input_valid = is_run ? lane_valid_q[15] : register_valid_q;
+  assign lane_active_next = second_valid_q | feeder_valid_q | (|lane_valid_q[14:0]);
+
   // sweep constants, taken at the edge that reads word 0
   logic sweep_clk;
 
@@ -333,6 +346,7 @@ module sequencer (
   idle_is_empty: assert property (@(posedge clk) disable iff (reset) busy_q || pipeline_empty);
   read_due_predicted: assert property (@(posedge clk) disable iff (reset) $past(reset) || ({run_due | discard_due, run_due | discard_due, run_due | discard_due, run_due | load_due | discard_due} == $past(read_due_next)));
   coefficients_drained: assert property (@(posedge clk) disable iff (reset) !sweep_start || (~feeder_valid_q & ~(|lane_valid_q)));
+  lanes_run_with_points: assert property (@(posedge clk) disable iff (reset) $past(reset) || !(feeder_valid_q | (|lane_valid_q[14:0])) || $past(lane_active_next));
   sweep_begins_drained: assert property (@(posedge clk) disable iff (reset) !begin_issue || (~issue_active_q & ~read_valid_q & ~register_valid_q & ~second_valid_q & ~feeder_valid_q & ~(|lane_valid_q) & (~write_valid_q | last_item)));
 
 endmodule

@@ -60,8 +60,13 @@ module spe (
   logic [3:0] read_due_next;
   logic [3:0] available_next;
   logic       room_next;
+  logic       lane_active_next;
+  logic [4:0] lane_flag_next;
 
   assign flag_next = core_reset ? 5'd0 : {room_next, ~read_due_next | available_next};
+
+  // the lanes' copy of the room flag also clears while no point is in them
+  assign lane_flag_next = {flag_next[4] & lane_active_next, flag_next[3:0]};
 
   always_ff @(posedge clk) begin
     flags_q <= flag_next;
@@ -123,6 +128,9 @@ module spe (
   logic [31:0] sweep_c0;
   logic [31:0] sweep_c1;
   logic        push;
+  logic        read_stage_valid;
+  logic        feeder_input_valid;
+  logic        write_input_valid;
 
   sequencer u_sequencer (
     .clk(clk),
@@ -154,7 +162,11 @@ module spe (
     .sweep_bound_hi(sweep_bound_hi),
     .sweep_c0(sweep_c0),
     .sweep_c1(sweep_c1),
-    .push(push)
+    .push(push),
+    .read_stage_valid(read_stage_valid),
+    .feeder_input_valid(feeder_input_valid),
+    .write_input_valid(write_input_valid),
+    .lane_active_next(lane_active_next)
   );
 
   // halo buffers
@@ -222,6 +234,7 @@ module spe (
 
   plane_ram u_plane0_lo (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(plane_enable[0]),
     .write(plane_write[0]),
     .address(plane0_address),
@@ -231,6 +244,7 @@ module spe (
 
   plane_ram u_plane0_hi (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(plane_enable[0]),
     .write(plane_write[0]),
     .address(plane0_address),
@@ -240,6 +254,7 @@ module spe (
 
   plane_ram u_plane1_lo (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(plane_enable[1]),
     .write(plane_write[1]),
     .address(plane1_address),
@@ -249,6 +264,7 @@ module spe (
 
   plane_ram u_plane1_hi (
     .clk(clk),
+    .test_enable(scan_en),
     .enable(plane_enable[1]),
     .write(plane_write[1]),
     .address(plane1_address),
@@ -275,6 +291,8 @@ module spe (
     .clk(clk),
     .scan_en(scan_en),
     .advance(advance),
+    .read_stage_valid(read_stage_valid),
+    .input_valid(feeder_input_valid),
     .plane_data(plane_read_data),
     .halo_xm(halo_xm_word),
     .halo_xp(halo_xp_word),
@@ -311,7 +329,7 @@ module spe (
 
   lane u_lane_0 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[31:0]),
     .xm(lane_xm[31:0]),
     .xp(lane_xp[31:0]),
@@ -329,7 +347,7 @@ module spe (
 
   lane u_lane_1 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[63:32]),
     .xm(lane_xm[63:32]),
     .xp(lane_xp[63:32]),
@@ -347,7 +365,7 @@ module spe (
 
   lane u_lane_2 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[95:64]),
     .xm(lane_xm[95:64]),
     .xp(lane_xp[95:64]),
@@ -365,7 +383,7 @@ module spe (
 
   lane u_lane_3 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[127:96]),
     .xm(lane_xm[127:96]),
     .xp(lane_xp[127:96]),
@@ -383,7 +401,7 @@ module spe (
 
   lane u_lane_4 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[159:128]),
     .xm(lane_xm[159:128]),
     .xp(lane_xp[159:128]),
@@ -401,7 +419,7 @@ module spe (
 
   lane u_lane_5 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[191:160]),
     .xm(lane_xm[191:160]),
     .xp(lane_xp[191:160]),
@@ -419,7 +437,7 @@ module spe (
 
   lane u_lane_6 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[223:192]),
     .xm(lane_xm[223:192]),
     .xp(lane_xp[223:192]),
@@ -437,7 +455,7 @@ module spe (
 
   lane u_lane_7 (
     .clk(clk),
-    .flag_next(flag_next),
+    .flag_next(lane_flag_next),
     .u(lane_u[255:224]),
     .xm(lane_xm[255:224]),
     .xp(lane_xp[255:224]),
@@ -477,7 +495,7 @@ module spe (
 
   clock_gate u_write_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & write_input_valid),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );

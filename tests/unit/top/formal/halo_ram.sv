@@ -1,5 +1,6 @@
 module halo_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
