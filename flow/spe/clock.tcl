@@ -500,8 +500,12 @@ repair_design
 # then drove a wire across it.
 detailed_placement
 
-# Groups with few or close flops come out early. Delay buffers ahead of each
-# such group bring its mean to within a step of the latest group's at SS.
+# Groups with few or close flops come out early. Delay buffers bring each such
+# group's mean to within a step of the latest group's at SS. Behind a gate that
+# drives a single stage they go between the gate and that stage, so that they
+# stop with the gate's registers. In release 1.0 they all stood ahead of the
+# gates, and their 2,464 buffers drew 3.7 mW at the full clock rate while most
+# gates were off.
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -524,8 +528,20 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {pin time} $means {
     set count [expr {int(($target - $time) / $delay_step)}]
+    set inst [$pin getInst]
+    set behind ""
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {[llength [loads $gated]] == 1} {
+        set behind $gated
+      }
+    }
     for {set step 0} {$step < $count} {incr step} {
-      drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
+      if {$behind ne ""} {
+        drive $behind [loads $behind] clock_delay_$delays $delay_cell [centre [$inst findITerm GCLK]]
+      } else {
+        drive [$pin getNet] [list $pin] clock_delay_$delays $delay_cell
+      }
       incr delays
       incr added
     }
