@@ -7,7 +7,7 @@ read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_extracted 5_3_eco
+read_extracted_apart 5_2_route.odb 5_3_eco
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/5_3_eco.before.rpt
@@ -18,6 +18,7 @@ remove_fillers
 global_route -start_incremental
 set before [net_shapes]
 set masters [cell_masters]
+set places [cell_places]
 
 # The tiles' clock pins against each other and against the top's flops, on the
 # extracted wires at SS. The tree's delay buffers were set on the placement
@@ -145,8 +146,11 @@ set_dont_use $dont_use
 # repair makes get the wire-load estimate (EST-0027), and in spe_closure two
 # hold buffers on the port halo_xp_valid that the estimate let through took
 # 104 ps on the routed wires and missed setup by 32 ps at SS, where the path
-# had had 72 ps. Hold repair here therefore keeps 50 ps of setup.
-repair_design -slew_margin 10 -cap_margin 10
+# had had 72 ps. Hold repair here therefore keeps 50 ps of setup. The slew
+# margin of 20% leaves room for the routed wires of the new nets, since a
+# margin of 10% left a data pin at 318.6 ps against the kit's 320 in release
+# 1.0.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -setup_margin 50 -hold_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 report_worst_slack -max
@@ -154,5 +158,5 @@ report_worst_slack -min
 
 legalize_changed $masters
 place_fill
-route_again $before $out/5_2_route.drc.rpt 5_3_eco
+unroute_changed $before $places $out/5_2_route.drc.rpt 5_3_eco
 write_db $out/5_3_eco.odb

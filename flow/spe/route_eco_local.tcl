@@ -32,7 +32,7 @@ utl::info FLW 187 "[expr {[llength $slew_pins] / 2}] tile inputs over the views'
 
 # Only the nets that this repair changes are routed again, so every other net
 # keeps the wires that the extraction read.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 report_worst_slack -max
@@ -80,21 +80,5 @@ report_worst_slack -min
 legalize_changed $masters
 place_fill
 
-set after [net_shapes]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-set over [unroute_over_changed $places]
-utl::info FLW 188 "$changed nets changed by the repair, $over more with wires over a changed cell"
-global_route -end_incremental -congestion_report_file $out/5_6_eco.congestion.rpt
-
-# the access points of every pin, new cells' included, for the router's next session
-pin_access
+unroute_changed $before $places "" 5_6_eco
 write_db $out/5_6_eco.odb

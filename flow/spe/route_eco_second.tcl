@@ -1,13 +1,13 @@
 source flow/lib/setup.tcl
 source flow/spe/routed_repair.tcl
 
-read_database $out/5_3_eco.odb
+read_database $out/5_3_local.odb
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_extracted 5_4_eco
+read_extracted_apart 5_3_local.odb 5_4_eco
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/5_4_eco.before.rpt
@@ -16,6 +16,7 @@ remove_fillers
 global_route -start_incremental
 set before [net_shapes]
 set masters [cell_masters]
+set places [cell_places]
 
 # Tile inputs within 30% of the views' transition. In spe_balance the first
 # repair judged its new nets on the wire-load estimate, and after the whole
@@ -51,5 +52,5 @@ report_worst_slack -min
 
 legalize_changed $masters
 place_fill
-route_again $before $out/5_3_eco.drc.rpt 5_4_eco
+unroute_changed $before $places $out/5_3_local.drc.rpt 5_4_eco
 write_db $out/5_4_eco.odb

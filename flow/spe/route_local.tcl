@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 source flow/spe/routed_repair.tcl
 
-# the spacing rounds route their own databases with this script too
+# the earlier repairs and the spacing rounds route their own databases with this script too
 set input 5_6_eco.odb
 set stage 5_7_local
 if {[info exists ::env(LOCAL_IN)]} {
@@ -11,15 +11,20 @@ if {[info exists ::env(LOCAL_IN)]} {
 read_database $out/$input
 set block [ord::get_db_block]
 
-set unrouted 0
+set routing {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+    lappend routing [$net getName]
   }
 }
 set held [hold_routed_nets]
-utl::info FLW 189 "[expr {[llength $held] / 2}] routed nets held, $unrouted to route"
+utl::info FLW 189 "[expr {[llength $held] / 2}] routed nets held, [llength $routing] to route"
+
+# the nets of this session, for the spacing rounds
+set stream [open $out/$stage.routed w]
+puts $stream [join $routing "\n"]
+close $stream
 
 # the access points come from the repair's session, since the router finds
 # none for the held nets' pins (DRT-0300)

@@ -2,15 +2,17 @@ source flow/lib/setup.tcl
 
 # The router keeps no end-of-line or corner spacing against the shapes of
 # special nets, so the local routing, which holds every other net as such
-# shapes, can leave misses beside held wires (6 in run spe_second). Each round
-# checks the nets that the last routing took, and the nets of every marker are
-# routed again together, for at most six rounds. In run spe_spacing each
+# shapes, can leave misses beside held wires (6 in run spe_second). The first
+# round checks the nets of all three local routings, later rounds the nets that
+# the round before routed, and the nets of every marker are routed again
+# together, for at most six rounds. In run spe_spacing each
 # round after the first found one new marker beside a held net that the round
 # before had routed again.
 set routed 5_7_local.odb
 set round 1
 while 1 {
-  exec env ROUTED=$routed ROUND=$round openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl \
+  set lists [expr {$round == 1 ? [list "CHECK_LISTS=5_3_local.routed 5_4_local.routed 5_7_local.routed"] : {}}]
+  exec env ROUTED=$routed ROUND=$round {*}$lists openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl \
     > $out/5_8_round$round.check.log 2>@1
   set stream [open $out/5_8_round$round.markers]
   set markers [string trim [read $stream]]

@@ -1,13 +1,13 @@
 source flow/lib/setup.tcl
 source flow/spe/routed_repair.tcl
 
-read_database $out/5_4_eco.odb
+read_database $out/5_4_local.odb
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_extracted_apart 5_4_eco.odb 5_5_vt
+read_extracted_apart 5_4_local.odb 5_5_vt
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/5_5_vt.before.rpt

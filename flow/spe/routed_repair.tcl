@@ -157,61 +157,69 @@ proc place_fill {} {
   global_connect
 }
 
-# The nets that the repair changed, and those of the router's leftover
-# violations, are routed again. Detailed routing from the routed database, with
-# only those nets' wires removed, read zero-length segments on some 8,000 other
-# nets (Error2: bp.y() >= ep.y()), counted three million violations in its first
-# pass and stopped on a connectivity break; in a later attempt it stopped on a
-# pin without an access point (DRT-1231) on a net that it had not touched. Every
-# signal wire is therefore removed, the global routes kept, and the whole design
-# routed again. Detailed routing takes about 30 GB here, so it runs only when the
-# repair changed a net.
-proc route_again {before drc_report stage} {
-  global out design
+# The nets that the repair changed, those of the router's leftover violations
+# and those with low wires over a changed cell lose their wires, and only they
+# are routed again, by route_local.tcl, while every other net keeps the wires
+# that the extraction read. Release 1.0 removed every signal wire here and
+# routed the whole design again, about two hours a repair: detailed routing
+# from the routed database with only some wires removed had read zero-length
+# segments on thousands of other nets and stopped on a pin without an access
+# point (DRT-1231), which holding the routed nets as special shapes avoids.
+proc unroute_changed {before places drc_report stage} {
+  global out
   set block [ord::get_db_block]
-  set after [net_shapes]
-  set changed {}
-  dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      lappend changed $name
-    }
-  }
   set leftovers {}
-  set stream [open $drc_report]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-    if {$name ni {VDD VSS}} {
-      lappend leftovers $name
+  if {$drc_report ne ""} {
+    set stream [open $drc_report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+      if {$name ni {VDD VSS}} {
+        lappend leftovers $name
+      }
+    }
+    close $stream
+  }
+  set changed 0
+  dict for {name pins} [net_shapes] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $leftovers} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
     }
   }
-  close $stream
-  set rerouted 0
-  if {[llength $changed] || [llength $leftovers]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+  set over [unroute_over_changed $places]
+  utl::info FLW 188 "$changed nets changed by the repair or in the router's violations, $over more with wires over a changed cell"
+  global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
+
+  # the access points of every pin, new cells' included, for the router's next session
+  pin_access
+}
+
+# Each shape of a net's wire: its via (empty for a segment), its layers (a via's
+# bottom and top), its box and, for a via, its origin.
+proc wire_shapes {net} {
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list $via [list [$via getBottomLayer] [$via getTopLayer]] $box [$shape getViaXY]]
+      } else {
+        lappend shapes [list "" [list [$shape getTechLayer]] $box {}]
       }
     }
   }
-  utl::info FLW 180 "[llength $changed] nets changed by the repair, [llength [lsort -unique $leftovers]] in the router's violations, $rerouted wires removed"
-  global_route -end_incremental -congestion_report_file $out/$stage.congestion.rpt
-  if {$rerouted == 0} {
-    return
-  }
-
-  detailed_route -output_drc $out/$stage.drc.rpt -or_seed 1 -verbose 1
-  set antennas [check_antennas]
-  set round 0
-  while {$antennas > 0 && $round < 3} {
-    repair_antennas
-    detailed_route -output_drc $out/$stage.drc.rpt -or_seed 1 -verbose 1
-    set antennas [check_antennas]
-    incr round
-  }
-  if {![design_is_routed]} {
-    utl::error FLW 181 "$design has unrouted nets after the routed repair"
-  }
-  global_connect
+  return $shapes
 }
 
 # each cell's master and place, to find the cells that the repair adds, resizes
@@ -254,9 +262,6 @@ proc unroute_over_changed {places} {
     }
   }
   set low {M1 V1 M2}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set unrouted 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -264,39 +269,27 @@ proc unroute_over_changed {places} {
       continue
     }
     set hit 0
-    $itr begin $wire
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set boxes {}
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
+    foreach shape [wire_shapes $net] {
+      lassign $shape via layers box
+      if {[[lindex $layers 0] getName] ni $low} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      for {set gx [expr {$x0 / $grid}]} {!$hit && $gx <= $x1 / $grid} {incr gx} {
+        for {set gy [expr {$y0 / $grid}]} {!$hit && $gy <= $y1 / $grid} {incr gy} {
+          if {![dict exists $cells $gx,$gy]} {
+            continue
           }
-          if {[[$via getBottomLayer] getName] in $low} {
-            set box [$shape getBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        } elseif {[[$shape getTechLayer] getName] in $low} {
-          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
-            for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
-              if {![dict exists $cells $gx,$gy]} {
-                continue
-              }
-              foreach cell [dict get $cells $gx,$gy] {
-                lassign $cell cx0 cy0 cx1 cy1
-                if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
-                  set hit 1
-                }
-              }
+          foreach cell [dict get $cells $gx,$gy] {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+              set hit 1
             }
           }
         }
+      }
+      if {$hit} {
+        break
       }
     }
     if {$hit} {
@@ -316,29 +309,18 @@ proc unroute_over_changed {places} {
 # (DRT-0218).
 proc hold_routed_nets {} {
   set held {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} {
       continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
+    foreach shape [wire_shapes $net] {
+      lassign $shape via layers box origin
+      if {$via ne ""} {
+        odb::dbSBox_create $special $via {*}$origin NONE
+      } else {
+        odb::dbSBox_create $special [lindex $layers 0] {*}$box NONE
       }
     }
     $wire detach
@@ -360,22 +342,14 @@ proc release_held_nets {held} {
 }
 
 proc wire_bounds {net} {
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set bounds {}
-  $itr begin [$net getWire]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {![llength $bounds]} {
-        set bounds $box
-      }
-      lassign $bounds x0 y0 x1 y1
-      set bounds [list [expr {min($x0, [lindex $box 0])}] [expr {min($y0, [lindex $box 1])}] \
-        [expr {max($x1, [lindex $box 2])}] [expr {max($y1, [lindex $box 3])}]]
+  foreach shape [wire_shapes $net] {
+    lassign [lindex $shape 2] x0 y0 x1 y1
+    if {![llength $bounds]} {
+      set bounds [list $x0 $y0 $x1 $y1]
     }
+    lassign $bounds bx0 by0 bx1 by1
+    set bounds [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
   }
   return $bounds
 }
@@ -388,36 +362,22 @@ proc guides_from_wire {net} {
   set die [$block getDieArea]
   set xs [$grid getGridX]
   set ys [$grid getGridY]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
   set boxes {}
-  $itr begin [$net getWire]
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
-      } else {
-        set layers [list [$shape getTechLayer]]
-      }
-      set x0 [lindex $xs [lsearch -sorted -integer -bisect $xs [$shape xMin]]]
-      set y0 [lindex $ys [lsearch -sorted -integer -bisect $ys [$shape yMin]]]
-      set x1 [lindex $xs [expr {[lsearch -sorted -integer -bisect $xs [expr {[$shape xMax] - 1}]] + 1}]]
-      set y1 [lindex $ys [expr {[lsearch -sorted -integer -bisect $ys [expr {[$shape yMax] - 1}]] + 1}]]
-      if {$x1 eq ""} {
-        set x1 [$die xMax]
-      }
-      if {$y1 eq ""} {
-        set y1 [$die yMax]
-      }
-      foreach layer $layers {
-        dict set boxes "[$layer getName] $x0 $y0 $x1 $y1" [list $layer [lindex $layers end] $x0 $y0 $x1 $y1]
-      }
+  foreach shape [wire_shapes $net] {
+    lassign $shape via layers box
+    lassign $box shape_x0 shape_y0 shape_x1 shape_y1
+    set x0 [lindex $xs [lsearch -sorted -integer -bisect $xs $shape_x0]]
+    set y0 [lindex $ys [lsearch -sorted -integer -bisect $ys $shape_y0]]
+    set x1 [lindex $xs [expr {[lsearch -sorted -integer -bisect $xs [expr {$shape_x1 - 1}]] + 1}]]
+    set y1 [lindex $ys [expr {[lsearch -sorted -integer -bisect $ys [expr {$shape_y1 - 1}]] + 1}]]
+    if {$x1 eq ""} {
+      set x1 [$die xMax]
+    }
+    if {$y1 eq ""} {
+      set y1 [$die yMax]
+    }
+    foreach layer $layers {
+      dict set boxes "[$layer getName] $x0 $y0 $x1 $y1" [list $layer [lindex $layers end] $x0 $y0 $x1 $y1]
     }
   }
   dict for {key guide} $boxes {

@@ -6,12 +6,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(ROUND)
 
-# The nets that the last routing session took are the ones that still have
-# guides, since that session dropped the held nets' guides.
+# The first round checks every net that a local routing took since the whole
+# design was routed, from their lists. Later rounds check the nets that the
+# last round routed, which are the ones that still have guides, since that
+# session dropped the held nets' guides.
 set routed {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    lappend routed [$net getName]
+if {[info exists ::env(CHECK_LISTS)]} {
+  foreach list $::env(CHECK_LISTS) {
+    set stream [open $out/$list]
+    foreach name [split [string trim [read $stream]] "\n"] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $name ni $routed} {
+        lappend routed $name
+      }
+    }
+    close $stream
+  }
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      lappend routed [$net getName]
+    }
   }
 }
 
