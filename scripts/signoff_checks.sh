@@ -232,18 +232,10 @@ for name in $selected; do
         tests/array/run.sh
       ;;
     clock-slew)
-      # the final report's count of clock tree pins over the kit's 60 ps at SS
       for level in lane spe; do
-        report=$flow/$level/6_final.rpt
-        misses=$(awk '$1 == "clock_slew_misses" { print $2 }' "$report" 2>/dev/null)
-        worst=$(awk '$1 == "clock_slew_worst_ps" { print $2 }' "$report" 2>/dev/null)
-        if [ -z "$misses" ] || [ -z "$worst" ]; then
-          result clock-slew $level FAIL "cannot run, no clock slew figures in $report"
-        elif [ "$misses" -eq 0 ]; then
-          result clock-slew $level PASS "worst $worst ps at SS, no pin over 60 ps"
-        else
-          result clock-slew $level FAIL "$misses pins over 60 ps at SS, worst $worst ps, listed in $flow/$level/6_final.clock_slew.rpt"
-        fi
+        check clock-slew $level '^CLOCK SLEW PASS$' "^$level: " \
+          "$flow/$level/6_final.rpt" "$flow/$level/6_final.clock_slew.rpt" -- \
+          python3 scripts/check_clock_slew.py $level "$flow/$level/6_final.rpt" "$flow/$level/6_final.clock_slew.rpt"
       done
       ;;
     flat-timing)

@@ -17,40 +17,55 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_final.electrical.rpt
 
-# The clock slew limit is the kit's 60 ps at every pin of the tree, from the
-# clock port through buffers and gates to the flops' clock pins.
+# The clock slew limit is the kit's 60 ps at every pin of both trees, from the
+# clock ports through buffers and gates to the flops' and macros' clock pins.
+# Every pin is listed with its slew at SS and at FF (the late and early slews
+# of the two corners), so that the own check judges each one. The trees are the
+# same in both modes.
 set clock_slew_limit 60.0
 set clock_pins {}
-set nets [list [[ord::get_db_block] findNet clk]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+foreach clock {clk reg_clk} {
+  set root [[ord::get_db_block] findNet $clock]
+  if {$root eq "NULL"} {
+    if {$clock eq "clk"} {
+      utl::error FLW 149 "no net clk for the clock slew report"
     }
-    set inst [$iterm getInst]
-    lappend clock_pins [$inst getName]/[[$iterm getMTerm] getName]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
-      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-      lappend clock_pins [$inst getName]/[expr {[string match ICG* $master] ? "GCLK" : "Y"}]
-      lappend nets $output
+    continue
+  }
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend clock_pins $clock [$inst getName]/[[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        lappend clock_pins $clock [$inst getName]/$output
+        lappend nets [[$inst findITerm $output] getNet]
+      }
     }
   }
 }
 set clock_slew_worst 0.0
-set clock_slew_misses {}
-foreach name $clock_pins {
-  set pin [get_pins $name]
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  set clock_slew_worst [expr {max($clock_slew_worst, $slew)}]
-  if {$slew > $clock_slew_limit} {
-    lappend clock_slew_misses [format "%s %.1f" $name $slew]
-  }
-}
+set clock_slew_worst_fast 0.0
+set clock_slew_misses 0
 set file [open $out/6_final.clock_slew.rpt w]
-puts $file [join $clock_slew_misses "\n"]
+foreach {clock name} $clock_pins {
+  set pin [get_pins $name]
+  set slow [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set fast [expr {max([get_property $pin slew_min_rise], [get_property $pin slew_min_fall])}]
+  set clock_slew_worst [expr {max($clock_slew_worst, $slow)}]
+  set clock_slew_worst_fast [expr {max($clock_slew_worst_fast, $fast)}]
+  if {$slow > $clock_slew_limit} {
+    incr clock_slew_misses
+  }
+  puts $file [format "%s %s %.1f %.1f" $clock $name $slow $fast]
+}
 close $file
 
 # insertion and skew over every flop, each corner
@@ -70,9 +85,10 @@ foreach corner {slow fast} {
 puts $file [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $file [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 puts $file [format "hold_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
-puts $file [format "clock_pins %d" [llength $clock_pins]]
+puts $file [format "clock_pins %d" [expr {[llength $clock_pins] / 2}]]
 puts $file [format "clock_slew_worst_ps %.1f" $clock_slew_worst]
-puts $file [format "clock_slew_misses %d" [llength $clock_slew_misses]]
+puts $file [format "clock_slew_worst_fast_ps %.1f" $clock_slew_worst_fast]
+puts $file [format "clock_slew_misses %d" $clock_slew_misses]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
@@ -90,6 +106,6 @@ puts $file [format "cell_area_um2 %.1f" $area]
 close $file
 
 # the own checks' runner judges the misses against the pending list
-if {[llength $clock_slew_misses]} {
-  utl::warn FLW 150 "[llength $clock_slew_misses] clock pins over $clock_slew_limit ps, listed in 6_final.clock_slew.rpt"
+if {$clock_slew_misses} {
+  utl::warn FLW 150 "$clock_slew_misses clock pins over $clock_slew_limit ps at SS, listed in 6_final.clock_slew.rpt"
 }

@@ -108,12 +108,23 @@ expect_failure flat_timing_spef 'drivers without parasitics: [0-9]+, first u_lan
 expect_failure flat_timing '^hold: worst -[0-9.]+ ps, [1-9][0-9]* failing endpoints' "${flat[@]}" \
   NETLISTS="$lane_final/lane.v $bad/spe.v" SPEF="u_lane_*=$lane_final/lane_slow.spef" sta -no_init -exit scripts/flat_timing.tcl
 
-# clock slew: the lane's final report with three pins over 60 ps, and no pending list
-mkdir -p "$bad/slew/lane" "$bad/slew/spe"
-sed 's/^clock_slew_misses .*/clock_slew_misses 3/' "$lane_final/../6_final.rpt" > "$bad/slew/lane/6_final.rpt"
-cp "$bad/slew/lane/6_final.rpt" "$bad/slew/spe/6_final.rpt"
-expect_failure clock_slew 'FAIL +clock-slew +lane +3 pins over 60 ps' \
-  env FLOW_OUT="$bad/slew" CHECKS_OUT="$bad/signoff_checks_slew" PENDING=/dev/null scripts/signoff_checks.sh clock-slew
+# clock slew: one pin of the lane's list raised over 60 ps alone, and the count alone raised to three
+top_final=$(dirname "$placed")/../spe
+for case in pin count; do
+  mkdir -p "$bad/slew_$case/lane" "$bad/slew_$case/spe"
+  cp "$top_final/6_final.rpt" "$top_final/6_final.clock_slew.rpt" "$bad/slew_$case/spe/"
+done
+cp "$lane_final/../6_final.rpt" "$bad/slew_pin/lane/6_final.rpt"
+awk '!done && $1 == "clk" && $2 ~ /leaf/ { $3 = "60.1"; done = 1 } { print }' "$lane_final/../6_final.clock_slew.rpt" \
+  > "$bad/slew_pin/lane/6_final.clock_slew.rpt"
+cmp -s "$lane_final/../6_final.clock_slew.rpt" "$bad/slew_pin/lane/6_final.clock_slew.rpt" && { echo "clock_slew_pin: the edit matched nothing"; exit 1; }
+expect_failure clock_slew_pin 'FAIL +clock-slew +lane +lane: 1 of [0-9]+ clock pins over 60 ps at SS, worst 60.1 ps' \
+  env FLOW_OUT="$bad/slew_pin" CHECKS_OUT="$bad/signoff_checks_slew_pin" PENDING=/dev/null scripts/signoff_checks.sh clock-slew
+sed 's/^clock_slew_misses .*/clock_slew_misses 3/' "$lane_final/../6_final.rpt" > "$bad/slew_count/lane/6_final.rpt"
+cmp -s "$lane_final/../6_final.rpt" "$bad/slew_count/lane/6_final.rpt" && { echo "clock_slew_count: the edit matched nothing"; exit 1; }
+cp "$lane_final/../6_final.clock_slew.rpt" "$bad/slew_count/lane/6_final.clock_slew.rpt"
+expect_failure clock_slew_count 'FAIL +clock-slew +lane +lane: the report counts 3 pins over 60 ps at SS, its pin list 0' \
+  env FLOW_OUT="$bad/slew_count" CHECKS_OUT="$bad/signoff_checks_slew_count" PENDING=/dev/null scripts/signoff_checks.sh clock-slew
 
 echo "$survivors checks did not fail on their bad input"
 exit $((survivors > 0))
