@@ -88,8 +88,10 @@ Clocks, modes and corners
      - 5.0 ns
      - Register port, 200 MHz, asynchronous to ``clk``.
 
-The functional mode is ``func``. In the scan shift mode ``shift`` both clocks run at 10 ns and ``scan_en``
-is 1. Setup and hold are met at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, a setup uncertainty of
+The functional mode is ``func``, with ``scan_en`` at 0. In the scan shift mode ``shift`` both clocks run at
+10 ns. Its constraints time ``scan_en`` against ``clk`` into every scan enable and clock-gate test enable of
+the core domain, and hold it at 1 at those of the ``reg_clk`` domain, where a budget against ``clk`` would
+cross between the clocks. Setup and hold are met at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, a setup uncertainty of
 33 ps and a hold uncertainty of 8 ps.
 
 
@@ -722,6 +724,36 @@ element's current. With the workload's activity the run ``spe_spacing`` measured
 1.6 W/mm\ :sup:`2` over the die, and the lane's sign-off in the run ``lane_reroute`` 6.29 mW for a tile,
 1.3 W/mm\ :sup:`2`. Both rest on the SRAMs' assumed power and typical views and are estimates.
 
+Sign-off counts each tile at its own run's power, each SRAM at the figure above on top of its typical view's
+own power, and the top's cells with the workload's activity. Release 1.0's 131.8 mW break down as follows
+(run ``power_breakdown``, at TT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12
+
+   * - Part
+     - mW
+   * - Eight tiles at the lane's sign-off power (6.286 each)
+     - 50.3
+   * - SRAMs at 3 and 2 mW each (*estimate*)
+     - 28.0
+   * - SRAMs' typical views, of which 29.0 on the clock pin at every edge (*estimate*)
+     - 30.9
+   * - Top clock tree, gates and delay buffers
+     - 10.9
+   * - of which delay buffers ahead of gates, at the full clock rate
+     - 3.5
+   * - Top flops, of which 4.1 on their clock pins
+     - 6.0
+   * - Top combinational cells, of which 1.4 on the nets into the tiles
+     - 5.6
+
+Most of the top's own power and most of the tiles' was clock power in cycles without work: gates enabled by
+``advance`` alone clocked 2,719 of the top's flops and every flop of the lanes in 99.8% of the cycles, while
+the sequencer was busy in 42.6%. The stage enables, the SRAM gates and the delay buffers behind the gates
+(Stage enables, Memories, Clocking) were made for that.
+
 Wafer integration is assumed to feed each rail from above through bumps on a 50 um grid with 16 um pads,
 and sign-off's power sources are the M9 points under each pad (to be confirmed by wafer integration). The
 top's M8 and M9 straps are 1.8 um wide on a 6.25 um pitch, so that every pad covers two straps of its rail,
@@ -847,7 +879,7 @@ release's sign-off (run ``power_breakdown``). The lane's RTL is unchanged.
 - The feeder's registers, the top's write register and the lanes' copy of the flags follow the valid
   pipeline (Stage enables). The report had the feeder's operand and read register gates enabled in every
   cycle of the workload, idle cycles included, and every stage gate of the lane enabled at a duty of 0.998
-  (``g_product_centre_delay[0].u_gate.u_icg.ENA``), while sweeps took about 30% of the cycles.
+  (``g_product_centre_delay[0].u_gate.u_icg.ENA``), while the sequencer was busy in 42.6% of the cycles.
 
 What has changed after the freeze is the layout flow and the constraints:
 
