@@ -30,14 +30,41 @@ if {[info exists ::env(CHECK_LISTS)]} {
   }
 }
 
-# the router's checker over each of those nets, 1 um around its wires
-set markers {}
-set count 0
+# The router's checker runs 1 um around each net's wires. Called once a net,
+# the first round of run spe_spacing took 190 s for 61 nets, and the three
+# local routings here take some thousand, so boxes that touch are checked
+# together while their union stays within window_size on each side.
+set window_size [expr {40 * $dbu}]
+set windows {}
 foreach name $routed {
   lassign [wire_bounds [$block findNet $name]] x0 y0 x1 y1
+  set box [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
+  set joined 0
+  for {set index 0} {$index < [llength $windows]} {incr index} {
+    lassign [lindex $windows $index] wx0 wy0 wx1 wy1
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 > $wx1 || $wx0 > $bx1 || $by0 > $wy1 || $wy0 > $by1} {
+      continue
+    }
+    set union [list [expr {min($wx0, $bx0)}] [expr {min($wy0, $by0)}] [expr {max($wx1, $bx1)}] [expr {max($wy1, $by1)}]]
+    lassign $union ux0 uy0 ux1 uy1
+    if {$ux1 - $ux0 <= $window_size && $uy1 - $uy0 <= $window_size} {
+      lset windows $index $union
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend windows $box
+  }
+}
+utl::info FLW 208 "round $round: [llength $routed] nets in [llength $windows] windows"
+
+set markers {}
+set count 0
+foreach window $windows {
   set report $out/5_8_round$round.$count.drc.rpt
-  drt::check_drc -box [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] \
-    -output_file $report -marker_name spacing_${round}_$count
+  drt::check_drc -box $window -output_file $report -marker_name spacing_${round}_$count
   set stream [open $report]
   foreach {match type sources box layer} [regexp -all -inline \
       {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]+) on Layer (\S+)} [read $stream]] {
