@@ -105,17 +105,17 @@ parasitics, is given below.
      - Insertion (ps)
      - Mean (ps)
      - Skew (ps)
-     - Mean arrival of ``clk`` for the port budgets (ps), hand-off readback
+     - Mean arrival of ``clk`` for the port budgets (ps), hand-off readback on the same layout
    * - SS
      - 469.8 to 530.9
      - 499.3
      - 61.1
-     - 502.6
+     - 502.8
    * - FF
      - 288.4 to 323.2
      - 303.2
      - 34.8
-     - 305.7
+     - 305.8
 
 The port budgets of the Interface, section Port timing, count from the mean clock arrival at the element's
 port registers. The router's registers that drive and take the halo links and the output port must be
@@ -317,9 +317,10 @@ Hand-off views
 ``make handoff`` builds the views below from a clean checkout with the installed tools and writes them to
 ``build/handoff/``. Its manifest (``manifest.txt``) lists each file with its level, view, corner, the layout
 commit and the stage that made it, and ``SHA256SUMS`` holds their checksums. ``make handoff`` then reads
-every LEF, Liberty view and SDC file back. None of the views is kept in the repository. On the layout of
-the run ``spe_spacing`` its two scripts ran by hand and read every view back (``HANDOFF READBACK PASS``);
-``make handoff`` itself has not run on that layout, since it would first rebuild the top's routed repair.
+every LEF, Liberty view and SDC file back. None of the views is kept in the repository. In release 1.0
+``make handoff`` ran on the release layout and read every view back. The per-corner SDC files and the early
+port timing below were added after the release. Their scripts ran on the layout of the run ``release_1.0``
+(commit ef5a17f) with that commit's constraints and read every view back (``HANDOFF READBACK PASS``).
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +353,261 @@ the run ``spe_spacing`` its two scripts ran by hand and read every view back (``
      - SS and FF
      - Extracted parasitics of the final layout.
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-     - The sign-off constraints of each mode, with the port budgets of the Interface, section Port timing,
-       and the common file that each mode reads. The budgets count from the mean clock arrival through
-       the sign-off installation's ``at_mean_arrival``, and the manifest says how to read the files
-       without it.
+     - ``func`` and ``shift``, each at SS and FF
+     - ``func`` and ``shift``, each at SS and FF
+     - The sign-off constraints of each mode at one corner (``constraints/LEVEL_MODE_slow.sdc`` and
+       ``_fast.sdc``), with the port budgets of the Interface, section Port timing. No file sources another.
+   * - Early port timing
+     -
+     - SS and FF
+     - The shortest clock-to-output and the hold requirement of each port group (``early_arcs/``).
+
+A Liberty view carries one arc per pin, taken from the latest path, so hold at an output read from a view is
+optimistic. The early figures are given in the section Early port timing.
+
+
+Hand-off constraints
+====================
+
+The project's mode constraints count every port budget from the clock's arrival at one register, the one
+nearest the mean arrival of that clock at every register of the level, through ``-reference_pin``. They
+find that register with the sign-off installation's ``sdc.tcl``, which wafer integration does not have.
+The hand-off therefore carries one SDC file for each level, mode and corner, written by OpenSTA's
+``write_sdc`` from the mode's constraints on the final database and its parasitics, read as sign-off reads
+them. In each file the reference register's arrival at that corner is added to every input delay and taken
+from every output delay, the late arrival for ``-max`` and the early one for ``-min``, and a comment names
+the register and both arrivals. The files contain no ``source`` command.
+
+A number was chosen over a reference pin because a reference pin names a register inside the netlist. It
+can only be read on the flat netlist, not on a Liberty view, and it ties each file to one netlist's instance
+names. A number reads the same in any timer and on either view. Because the mean arrival moves with the
+corner (502.8 ps at SS and 305.8 ps at FF for ``clk`` on the top), each file holds at its own corner only,
+and a session must read the file of the corner that it times. The clocks are propagated in every file.
+
+.. list-table:: Reference registers of the hand-off SDC files, both modes, layout of run ``release_1.0``
+   :header-rows: 1
+   :widths: 8 10 8 44 10 10
+
+   * - Level
+     - Clock
+     - Corner
+     - Register
+     - Early (ps)
+     - Late (ps)
+   * - ``lane``
+     - ``clk``
+     - SS
+     - ``u_sum_y.align_smaller[12]$_SDFF_PP0_``
+     - 166.486
+     - 194.456
+   * - ``lane``
+     - ``clk``
+     - FF
+     - ``u_sum_z.align_smaller[26]$_SDFF_PP0_``
+     - 97.384
+     - 112.699
+   * - ``spe``
+     - ``clk``
+     - SS
+     - ``u_reg_block.c0_table[170]$_DFF_P_``
+     - 469.419
+     - 536.166
+   * - ``spe``
+     - ``clk``
+     - FF
+     - ``u_halo_ym.link_beat_q[215]$_DFF_P_``
+     - 285.781
+     - 325.724
+   * - ``spe``
+     - ``reg_clk``
+     - SS
+     - ``u_reg_block.read_data_q[10]$_DFF_P_``
+     - 118.155
+     - 138.212
+   * - ``spe``
+     - ``reg_clk``
+     - FF
+     - ``u_reg_block.read_data_q[5]$_DFF_P_``
+     - 69.780
+     - 80.691
+
+For example, the halo inputs' 445 ps budget becomes ``set_input_delay 981.166 -max`` and ``469.419 -min``
+in ``spe_func_slow.sdc``. Read a file on the level's netlist with the kit's libraries of its corner (the top
+also with the SRAMs' typical views and the lane's Liberty view of that corner) and the SPEF of that corner.
+The readback reads each file alone in OpenSTA, without ``sdc.tcl``, and fails on a file that contains
+``source``. It compares the arrival and slack of each edge, early and late, at every port, and the worst
+setup and hold slack, with those of the project's constraints read in OpenROAD on the final database. The
+tolerance is 0.1 ps, against delays written to 0.001 ps, and on the release layout the largest difference
+was 0.001 ps.
+
+The release's shift constraints hold ``scan_en`` high. The constraints after the release hold it only at
+the scan enables of the ``reg_clk`` domain and time it everywhere else. The kit's clock gates give the fall of their clock
+arc a condition on the enables, and OpenSTA disables the gate's other arc where that condition holds, so
+with ``scan_en`` high no rising edge passes a gate. The kit's SEQ libraries must therefore be read with that
+condition removed from the gates' ``GCLK`` arcs, as sign-off and the readback do.
+
+
+Early port timing
+=================
+
+The tables give the top's early timing at each port group, from the final netlist and SPEF of the layout of
+the run ``release_1.0`` (commit ef5a17f) with the hand-off SDC files, one corner a session, computed by the
+hand-off scripts after the release. The scan ports are timed in ``shift`` and every other port in ``func``.
+Every figure counts from the clock's edge at its port, as the SDC files' delays do, and includes the files'
+``BUFx4_ASAP7_75t_L`` drivers on every input, clocks included, their 4 fF loads, the 5% OCV derates and the
+8 ps hold uncertainty. ``make handoff`` writes the same figures to ``early_arcs/`` in the hand-off folder,
+each with the port that binds and the register at the path's other end. The hold slack is that of the
+files' own minimum delays, which put the neighbour's edge at the reference register's early arrival. The
+resets have no hold check.
+
+.. list-table:: Shortest clock-to-output, layout of run ``release_1.0``
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12
+
+   * - Outputs
+     - Clock
+     - SS (ps)
+     - SS hold slack (ps)
+     - FF (ps)
+     - FF hold slack (ps)
+   * - ``halo_xm_ready``
+     - ``clk``
+     - 647.2
+     - 169.8
+     - 379.4
+     - 85.6
+   * - ``halo_xp_ready``
+     - ``clk``
+     - 677.5
+     - 200.1
+     - 390.7
+     - 96.9
+   * - ``halo_ym_ready``
+     - ``clk``
+     - 756.3
+     - 278.9
+     - 434.8
+     - 141.1
+   * - ``halo_yp_ready``
+     - ``clk``
+     - 720.0
+     - 242.6
+     - 420.2
+     - 126.5
+   * - ``out_data``
+     - ``clk``
+     - 586.5
+     - 109.1
+     - 348.3
+     - 54.5
+   * - ``out_valid``
+     - ``clk``
+     - 814.3
+     - 336.9
+     - 465.8
+     - 172.1
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 223.8
+     - 97.7
+     - 124.2
+     - 46.4
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 610.6
+     - 133.2
+     - 361.1
+     - 67.3
+   * - ``scan_out[8]``
+     - ``reg_clk``
+     - 268.3
+     - 142.1
+     - 157.1
+     - 79.3
+
+.. list-table:: Smallest input delay that meets hold, layout of run ``release_1.0``
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12
+
+   * - Inputs
+     - Clock
+     - SS (ps)
+     - SS hold slack (ps)
+     - FF (ps)
+     - FF hold slack (ps)
+   * - ``halo_xm_data``
+     - ``clk``
+     - 420.0
+     - 49.4
+     - 270.7
+     - 15.1
+   * - ``halo_xm_valid``
+     - ``clk``
+     - 409.6
+     - 59.8
+     - 263.3
+     - 22.4
+   * - ``halo_xp_data``
+     - ``clk``
+     - 416.7
+     - 52.7
+     - 275.6
+     - 10.2
+   * - ``halo_xp_valid``
+     - ``clk``
+     - 429.8
+     - 39.6
+     - 274.7
+     - 11.1
+   * - ``halo_ym_data``
+     - ``clk``
+     - 430.6
+     - 38.8
+     - 274.7
+     - 11.0
+   * - ``halo_ym_valid``
+     - ``clk``
+     - 405.0
+     - 64.4
+     - 267.6
+     - 18.2
+   * - ``halo_yp_data``
+     - ``clk``
+     - 418.3
+     - 51.2
+     - 273.6
+     - 12.2
+   * - ``halo_yp_valid``
+     - ``clk``
+     - 402.2
+     - 67.3
+     - 260.9
+     - 24.9
+   * - ``out_ready``
+     - ``clk``
+     - 356.3
+     - 113.1
+     - 226.6
+     - 59.2
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 48.5
+     - 69.7
+     - 43.6
+     - 26.2
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - ``clk``
+     - 362.8
+     - 106.6
+     - 238.3
+     - 47.5
+   * - ``scan_in[8]``
+     - ``reg_clk``
+     - 79.8
+     - 38.3
+     - 49.8
+     - 20.0
+
+The halo inputs hold with the least margin, 10.2 ps at FF on ``halo_xp_data``, for a router output that
+changes at the reference register's early arrival. A router whose registers are clocked earlier than the
+element's must make up the difference in its own clock-to-output delay.

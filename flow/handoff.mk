@@ -1,5 +1,6 @@
 # The hand-off to wafer integration: both levels' final views copied into one
-# folder with a manifest, then each read back once as integration reads it.
+# folder with each mode's constraints at each corner, the top's early port
+# timing and a manifest, then each read back once as integration reads it.
 HANDOFF_OUT ?= build/handoff
 # the checkout's commit, marked where the flow's inputs have uncommitted changes
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- rtl designs design.json flow constraints),+changes)
@@ -14,7 +15,7 @@ $(foreach level,lane spe,$(eval $(OUT)/$(level)/final/$(level)_slow.spef $(OUT)/
 
 .PHONY: handoff handoff-bad-inputs
 handoff: $(HANDOFF_VIEWS)
-	scripts/handoff/collect.sh $(OUT) $(HANDOFF_OUT) $(HANDOFF_COMMIT)
+	THREADS=$(NUM_CORES) scripts/handoff/collect.sh $(OUT) $(HANDOFF_OUT) $(HANDOFF_COMMIT)
 	THREADS=$(NUM_CORES) scripts/handoff/readback.sh $(HANDOFF_OUT) $(OUT)
 
 # each readback on a spoiled copy of one view, after the hand-off

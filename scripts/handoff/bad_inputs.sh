@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: scripts/handoff/bad_inputs.sh HANDOFF_OUT FLOW_OUT [LANE_VIEWS_SDC SPE_VIEWS_SDC]
-# Spoils one view of the hand-off at a time with an edit from tests/cases/handoff
-# and passes only if each readback then fails on the finding that it names.
+# Spoils one view of the hand-off at a time, mostly with an edit from
+# tests/cases/handoff, and passes only if each readback then fails on the
+# finding that it names. The readback must have run on HANDOFF_OUT first.
 set -uo pipefail
 
 if [ $# -ne 2 ] && [ $# -ne 4 ]; then
@@ -10,10 +11,11 @@ if [ $# -ne 2 ] && [ $# -ne 4 ]; then
 fi
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 cd "$root"
-handoff=$1
+handoff=$(realpath -m "$1")
 flow=$2
-lane_views=${3:-constraints/lane_views.sdc}
-spe_views=${4:-constraints/views/spe.sdc}
+project=$(realpath "${PROJECT_ROOT:-$root}")
+lane_views=${3:-$project/constraints/lane_views.sdc}
+spe_views=${4:-$project/constraints/views/spe.sdc}
 cases=tests/cases/handoff
 bad=$handoff/bad
 threads=${THREADS:-4}
@@ -63,18 +65,56 @@ spoil "$handoff/lane_fast.lib" "$bad/lane_fast.lib" awk -v 'pin=c0[0]' -v delta=
 expect_failure lane_late_operand 'FAIL (setup|hold): c0\[0\]' env THREADS="$threads" scripts/handoff/liberty_readback.sh \
   "$bad/lane_late_operand" lane fast "$bad/lane_fast.lib" "$handoff/lane.v" "$handoff/lane_fast.spef" "$lane_views"
 
-# constraints: a port name that matches nothing, read as the manifest says
-mkdir -p "$bad/sdc/constraints"
-for file in spe.v spe_slow.spef lane_slow.lib constraints/spe_common.sdc; do
-  ln -s "$(realpath "$handoff/$file")" "$bad/sdc/$file"
-done
-spoil "$handoff/constraints/spe_func.sdc" "$bad/sdc/constraints/spe_func.sdc" sed -f $cases/spe_func_port.sed
-sdc_readback() {
-  (cd "$bad/sdc" && LEVEL=spe MODE=func CORNER=slow sta -threads "$threads" -no_init -exit "$root/scripts/handoff/sdc_readback.tcl") > "$bad/sdc.log" 2>&1
-  cat "$bad/sdc.log"
-  ! grep -q -E "^(Warning|Error)" "$bad/sdc.log"
+# The top's func constraints at SS, spoiled in a folder of their own beside
+# links to the netlist, the parasitics and the readback's table of the project's
+# constraints, which the readback has written before.
+top_case() {
+  local folder=$bad/$1
+  mkdir -p "$folder/constraints" "$folder/readback"
+  for file in spe.v spe_slow.spef lane_slow.lib; do
+    ln -s "$handoff/$file" "$folder/$file"
+  done
+  ln -s "$handoff/readback/sdc_spe_func_slow.project.tsv" "$folder/readback/"
 }
-expect_failure spe_func_port 'out_ready_late' sdc_readback
+sdc_case() {
+  local name=$1
+  shift
+  top_case $name
+  spoil "$handoff/constraints/spe_func_slow.sdc" "$bad/$name/constraints/spe_func_slow.sdc" "$@"
+}
+sdc_readback() {
+  local folder=$bad/$1
+  SIDE=handoff LEVEL=spe MODE=func CORNER=slow HANDOFF=$folder OUT=$folder/readback TOLERANCE=0.1 \
+    sta -threads "$threads" -no_init -exit scripts/handoff/sdc_readback.tcl > "$folder/sdc.log" 2>&1
+  local status=$?
+  cat "$folder/sdc.log"
+  ((status == 0)) && ! grep -q -E "^(Warning|Error)" "$folder/sdc.log"
+}
+
+# constraints: the sign-off installation's script sourced, a port name that
+# matches nothing, and out_valid's late output delay 1 ps larger
+sdc_case spe_func_source sed '1i source /opt/signoff/sdc.tcl'
+expect_failure spe_func_source 'FAIL .* sources a file' sdc_readback spe_func_source
+sdc_case spe_func_port sed -f $cases/spe_func_port.sed
+expect_failure spe_func_port 'out_ready_late' sdc_readback spe_func_port
+sdc_case spe_func_delay awk '{ print }
+  /^set_output_delay .* -max .*[{ ]out_valid[ }]/ && !done {
+    $2 = sprintf("%.3f", $2 + 1)
+    sub(/ -add_delay/, "")
+    sub(/\[get_ports \{.*\}\]$/, "[get_ports {out_valid}]")
+    print
+    done = 1
+  }'
+expect_failure spe_func_delay 'FAIL out_valid slack_max_(rise|fall)' sdc_readback spe_func_delay
+
+# early port timing: no constraints at all, and none on out_valid
+early_arcs() {
+  MODE=func CORNER=slow HANDOFF=$bad/$1 sta -threads "$threads" -no_init -exit scripts/handoff/early_arcs.tcl
+}
+top_case early_no_sdc
+expect_failure early_no_sdc 'FAIL no file .*spe_func_slow.sdc' early_arcs early_no_sdc
+sdc_case early_no_output_delay sed '/^set_output_delay/ s/ out_valid\([] }]\)/\1/'
+expect_failure early_no_output_delay 'FAIL out_valid output on clk: no timed path' early_arcs early_no_output_delay
 
 if ((survivors)); then
   echo "$survivors readbacks did not fail on their bad inputs"

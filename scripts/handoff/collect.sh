@@ -1,7 +1,10 @@
 #!/bin/bash
 # usage: scripts/handoff/collect.sh FLOW_OUT HANDOFF_OUT COMMIT
-# Copies both levels' final views from FLOW_OUT (build/flow) and the mode
-# constraints into HANDOFF_OUT, and writes the manifest and the checksums.
+# Copies both levels' final views from FLOW_OUT (build/flow) into HANDOFF_OUT,
+# writes each mode's constraints at each corner and the top's early port
+# timing from them, and writes the manifest and the checksums. PROJECT_ROOT
+# names the checkout whose constraints the layout was built with (this one by
+# default), THREADS the sessions' threads.
 set -euo pipefail
 
 if [ $# -ne 3 ]; then
@@ -11,9 +14,12 @@ fi
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 cd "$root"
 flow=$1
-out=$2
+out=$(realpath -m "$2")
 commit=$3
-mkdir -p "$out/constraints"
+project=$(realpath "${PROJECT_ROOT:-$root}")
+threads=${THREADS:-4}
+rm -rf "$out/constraints" "$out/early_arcs" "$out/logs"
+mkdir -p "$out/constraints" "$out/early_arcs" "$out/logs"
 rm -f "$out/manifest.txt" "$out/SHA256SUMS"
 
 rows=()
@@ -28,6 +34,18 @@ copy() {
   rows+=("$file|$level|$view|$corner|$stage|$source")
 }
 
+# a file that a session writes into the hand-off, judged by the verdict in its log
+written() {
+  local file=$1 level=$2 view=$3 corner=$4 stage=$5 log=$6 verdict=$7
+  shift 7
+  if ! "$@" > "$log" 2>&1 || ! grep -q -E "$verdict" "$log" || [[ ! -s $out/$file ]]; then
+    echo "collect: no $file, see $log"
+    grep -E "^(FAIL|Error)" "$log" | head -5
+    exit 1
+  fi
+  rows+=("$file|$level|$view|$corner|$stage|$stage")
+}
+
 for level in lane spe; do
   final=$flow/$level
   copy $level.gds $level GDS - "$final/6_final.gds (flow/lib/stream.py)" "$final/6_final.gds"
@@ -38,8 +56,32 @@ for level in lane spe; do
     copy ${level}_$corner.lib $level Liberty $code "$final/6_final.odb (flow/lib/views.tcl)" "$final/final/${level}_$corner.lib"
     copy ${level}_$corner.spef $level SPEF $code "$final/6_final.odb (flow/lib/finish.tcl)" "$final/final/${level}_$corner.spef"
   done
-  for mode in common func shift; do
-    copy constraints/${level}_$mode.sdc $level "SDC $mode" - "constraints/${level}_$mode.sdc" "constraints/${level}_$mode.sdc"
+done
+
+# The project's constraints put the port budgets against a register's clock
+# arrival through the sign-off installation's sdc.tcl, which integration does
+# not have, so each mode is written at each corner with that arrival as a number.
+for level in lane spe; do
+  for mode in func shift; do
+    for corner in slow fast; do
+      code=$([[ $corner == slow ]] && echo SS || echo FF)
+      written constraints/${level}_${mode}_$corner.sdc $level "SDC $mode" $code \
+        "constraints/${level}_$mode.sdc (scripts/handoff/mode_sdc.tcl)" "$out/logs/sdc_${level}_${mode}_$corner.log" \
+        "^mode_sdc: " env -C "$project" LEVEL=$level MODE=$mode CORNER=$corner HANDOFF="$out" \
+        DATABASE="$(realpath "$flow/$level/6_final.odb")" \
+        timeout 900 openroad -threads "$threads" -no_init -exit "$root/scripts/handoff/mode_sdc.tcl"
+    done
+  done
+done
+
+# the top's early port timing, which the views' one late arc a pin leaves out
+for mode in func shift; do
+  for corner in slow fast; do
+    code=$([[ $corner == slow ]] && echo SS || echo FF)
+    written early_arcs/spe_${mode}_$corner.tsv spe "early arcs $mode" $code \
+      "constraints/spe_${mode}_$corner.sdc (scripts/handoff/early_arcs.tcl)" "$out/logs/early_arcs_${mode}_$corner.log" \
+      "^EARLY ARCS PASS" env MODE=$mode CORNER=$corner HANDOFF="$out" \
+      timeout 900 sta -threads "$threads" -no_init -exit scripts/handoff/early_arcs.tcl
   done
 done
 
@@ -47,15 +89,15 @@ done
 
 {
   echo "Pearlite-SPE hand-off to wafer integration, from the layout of commit $commit."
-  echo "Each file below is a copy of a result of the flow. Checksums are in SHA256SUMS."
+  echo "Each file below is a copy of a result of the flow or written from one. Checksums are in SHA256SUMS."
   echo
-  printf '%-28s %-5s %-13s %-6s %-9s %s\n' file level view corner commit "stage (script), copied from"
+  printf '%-32s %-5s %-16s %-6s %-9s %s\n' file level view corner commit "stage (script), copied from"
   for row in "${rows[@]}"; do
     IFS='|' read -r file level view corner stage source <<< "$row"
     if [[ $stage == "$source" ]]; then
-      printf '%-28s %-5s %-13s %-6s %-9s %s\n' "$file" "$level" "$view" "$corner" "$commit" "$stage"
+      printf '%-32s %-5s %-16s %-6s %-9s %s\n' "$file" "$level" "$view" "$corner" "$commit" "$stage"
     else
-      printf '%-28s %-5s %-13s %-6s %-9s %s, %s\n' "$file" "$level" "$view" "$corner" "$commit" "$stage" "$source"
+      printf '%-32s %-5s %-16s %-6s %-9s %s, %s\n' "$file" "$level" "$view" "$corner" "$commit" "$stage" "$source"
     fi
   done
   cat << 'EOF'
@@ -72,18 +114,38 @@ holds for paths under set_max_delay -ignore_clock_latency (the resets and the
 register port's crossings), whose check arcs count the clock's insertion. The
 readback figures are in readback/.
 
-The SDC files are the sign-off constraints of each mode. Each mode file sources
-constraints/LEVEL_common.sdc by a relative path, so it is read with this folder
-as the working directory. It also sources /opt/signoff/sdc.tcl, which the
-sign-off installation provides and which defines at_mean_arrival. That puts every
-port budget against the register whose clock arrival is nearest the mean, through
--reference_pin. To read a mode file, link the level's netlist with the kit's
-libraries of one corner (the top also with the SRAMs' typical views and the
-lane's Liberty of that corner), read that corner's SPEF, and set the Tcl variable
-clock_tree_built to 1 before read_sdc, so that the clocks are propagated. Without
-it at_mean_arrival returns -clock alone and the budgets count from the clock pin.
-An integration without /opt/signoff/sdc.tcl must replace at_mean_arrival with
-its own reference to the mean clock arrival.
+The SDC files hold the sign-off constraints of each mode at one corner, written
+by OpenSTA's write_sdc from the mode's own constraints on the final database and
+its parasitics, and they source no file. The project's constraints count every port
+budget from the clock's arrival at the register nearest its mean arrival
+(-reference_pin). Here that register's arrival at the file's corner, late for
+-max and early for -min, is added to each input delay and taken from each
+output delay, and a comment in the file names the register and its arrival, so
+a file holds at its own corner only. The clocks are propagated. Read a file on
+the level's netlist with the kit's libraries of that corner (the top also with
+the SRAMs' typical views and the lane's Liberty view of that corner) and that
+corner's SPEF. The readback compares each file's port timing with that of the
+project's constraints.
+
+EOF
+  if grep -q -F 'set_case_analysis 1 [get_ports {scan_en}]' "$out"/constraints/*_shift_*.sdc; then
+    cat << 'EOF'
+The shift files hold scan_en high. The kit's clock gates give the fall of their
+clock arc a condition on the enables, and OpenSTA disables the gate's other
+arc where that condition holds, so with scan_en high no rising edge passes a
+gate. Read the kit's SEQ libraries with that condition removed from the
+gates' GCLK arcs, as sign-off and the readback do.
+
+EOF
+  fi
+  cat << 'EOF'
+early_arcs/ holds the top's early port timing at SS and FF, from the final
+netlist and parasitics with the SDC files of func, and of shift for the scan
+ports. For each output group it gives the shortest clock-to-output, and for
+each input group the smallest input delay that meets hold, with its port and
+the register at the other end. Both count from the clock's edge at its port, as
+the SDC files' delays do, and include the SDC files' drivers, loads, derates and
+hold uncertainty.
 EOF
 } > "$out/manifest.txt"
 echo "collect: ${#rows[@]} files in $out"

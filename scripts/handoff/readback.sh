@@ -2,7 +2,10 @@
 # usage: scripts/handoff/readback.sh HANDOFF_OUT FLOW_OUT [LANE_VIEWS_SDC SPE_VIEWS_SDC]
 # Reads every LEF, Liberty and SDC file of the hand-off back, one session at a
 # time, into HANDOFF_OUT/readback, and fails when any of them fails. FLOW_OUT
-# holds the final databases that the abstracts are held to.
+# holds the final databases that the abstracts are held to, PROJECT_ROOT the
+# checkout whose constraints the SDC files are compared with (this one by
+# default). SDC_TOLERANCE (ps, 0.1 by default) bounds a difference in port
+# timing, well above the 0.001 ps to which the files round their delays.
 set -uo pipefail
 
 if [ $# -ne 2 ] && [ $# -ne 4 ]; then
@@ -11,9 +14,10 @@ if [ $# -ne 2 ] && [ $# -ne 4 ]; then
 fi
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 cd "$root"
-handoff=$1
-flow=$2
-declare -A views_sdc=([lane]=${3:-constraints/lane_views.sdc} [spe]=${4:-constraints/views/spe.sdc})
+handoff=$(realpath -m "$1")
+flow=$(realpath -m "$2")
+project=$(realpath "${PROJECT_ROOT:-$root}")
+declare -A views_sdc=([lane]=${3:-$project/constraints/lane_views.sdc} [spe]=${4:-$project/constraints/views/spe.sdc})
 out=$handoff/readback
 threads=${THREADS:-4}
 mkdir -p "$out"
@@ -44,12 +48,29 @@ for level in lane spe; do
   done
 done
 
+# the hand-off's SDC files are exactly one a level, mode and corner
+expected=$(for level in lane spe; do for mode in func shift; do for corner in slow fast; do
+  echo ${level}_${mode}_$corner.sdc; done; done; done | sort)
+present=$(ls "$handoff/constraints" 2> /dev/null | sort)
+if [[ $present != "$expected" ]]; then
+  verdict "SDC files: FAIL, constraints/ holds $(echo $present), not $(echo $expected)"
+fi
+
 for level in lane spe; do
   for mode in func shift; do
     for corner in slow fast; do
+      log=$out/sdc_${level}_${mode}_$corner.project.log
+      (cd "$project" && SIDE=project LEVEL=$level MODE=$mode CORNER=$corner HANDOFF=$handoff OUT=$out \
+        DATABASE="$flow/$level/6_final.odb" \
+        timeout 900 openroad -threads "$threads" -no_init -exit "$root/scripts/handoff/sdc_readback.tcl") > "$log" 2>&1
+      status=$?
+      if ((status)) || ! grep -q "^project: [0-9]* rows" "$log"; then
+        verdict "$level SDC $mode ${corner}: SDC READBACK FAIL, the project's constraints were not timed (exit $status), see $log"
+        continue
+      fi
       log=$out/sdc_${level}_${mode}_$corner.log
-      (cd "$handoff" && LEVEL=$level MODE=$mode CORNER=$corner \
-        timeout 900 sta -threads "$threads" -no_init -exit "$root/scripts/handoff/sdc_readback.tcl") > "$log" 2>&1
+      SIDE=handoff LEVEL=$level MODE=$mode CORNER=$corner HANDOFF=$handoff OUT=$out TOLERANCE=${SDC_TOLERANCE:-0.1} \
+        timeout 900 sta -threads "$threads" -no_init -exit scripts/handoff/sdc_readback.tcl > "$log" 2>&1
       status=$?
       line=$(grep -E "^SDC READBACK (PASS|FAIL)" "$log")
       # a warning means some name of the constraints matched nothing
