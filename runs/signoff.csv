@@ -4,13 +4,13 @@ lane,cell_area_um2,2822.31
 lane,core_area_um2,4608.01
 lane,die_area_um2,4906.02
 lane,excepted_endpoints,0
-lane,exceptions,2
+lane,exceptions,1
 lane,hold_slack_ns,0.010411
 lane,period_ns,1.111
-lane,power_mw,6.28615
+lane,power_mw,3.29338
 lane,setup_slack_ns,0.039803
 lane,synth_cells,20418
-lane,timed_endpoints,8174
+lane,timed_endpoints,10218
 lane,wire_length_um,73900
 spe,bench_sweep_cycles,277
 spe,cell_area_um2,8172.78
