@@ -12,6 +12,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/5_6_eco.before.rpt
 
+# The local routing drops the guides of the nets it holds, and the incremental
+# global route gives new ones only to the nets that the repair changes, so in
+# the first trial of run spe_power the nets that lost their wires over a
+# changed cell had no guides and stayed unrouted. Every routed net without
+# guides gets them from its own wire first.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"
+      && ![llength [$net getGuides]]} {
+    guides_from_wire $net
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 set before [net_shapes]
