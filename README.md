@@ -29,6 +29,16 @@ at commit 0f342eb, whose layout inputs equal ef5a17f's; at 0f342eb the top's sig
 layout is the same, file for file, as that of the working run `spe_spacing`. Figures marked *estimate* rest
 on the SRAMs' typical-only views.
 
+**Main beyond release 1.0 (release 1.1 in progress, not signed off).** Main holds the power recovery and the
+release findings that follow it, built once in a working build (run `spe_power`, `runs/spe_power.rst`) and
+not yet in a clean release run. The breakdown of release 1.0's power (run `power_breakdown`) found most of it
+in clock power in cycles without work, and the top's RTL now clocks the SRAMs, the feeder and the write
+register only when they take data and holds the lanes outside sweeps. The lane, whose RTL and layout are
+unchanged, signs off at 3.29 mW with the new top (was 6.29), and sign-off's power check on the top's
+routed database reads 82.9 mW for the element (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW).
+The top's routed repairs now route only the nets they change. The table below still gives release 1.0's figures; `runs/spe_power.rst` gives the new
+build's and what of it was run.
+
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
 | core clock at SS, 5% OCV, 33 ps uncertainty, setup | 1.111 ns | lane +39.8 ps (sign-off); spe +14.1 ps, from `active_op[2]` into `u_lane_7/flag_next[0]` (sign-off, *estimate*); flat over both levels +25.9 ps, meeting setup and hold at SS and FF in both modes | `release_1.0`, `result_flat` | ef5a17f |
@@ -61,9 +71,10 @@ the plan, and the clock tree's delay buffers and the hold and repair buffers com
 
 ## Closed and open
 
-RTL freeze: the RTL of both levels is frozen at commit 6b9db4d, the last change to `rtl/`. No pass through
-layout and sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`) called for an RTL change. A
-later RTL change needs a reason from a report or a failing test.
+RTL freeze: release 1.0 was built from the RTL frozen at commit 6b9db4d. No pass through layout and
+sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`) called for an RTL change.
+After the release the top's RTL changed for power at commit 24ff612, each change on a line of the power
+report (`runs/power_breakdown.rst`); the lane's RTL is unchanged.
 
 Closed: release 1.0 (commit ef5a17f, run `release_1.0`): both levels built from a clean checkout and
 signed off, SIGNOFF PASS at both levels in `make signoff` and with `signoff run --release`; the own checks,
