@@ -752,7 +752,9 @@ own power, and the top's cells with the workload's activity. Release 1.0's 131.8
 Most of the top's own power and most of the tiles' was clock power in cycles without work: gates enabled by
 ``advance`` alone clocked 2,719 of the top's flops and every flop of the lanes in 99.8% of the cycles, while
 the sequencer was busy in 42.6%. The stage enables, the SRAM gates and the delay buffers behind the gates
-(Stage enables, Memories, Clocking) were made for that.
+(Stage enables, Memories, Clocking) were made for that. With them, sign-off's power check on the routed
+database of the run ``spe_power`` read 82.9 mW for the element (*estimate*): 26.3 mW in the tiles at 3.29
+mW each, 38.6 mW in the SRAMs and 18.0 mW in the top's cells.
 
 Wafer integration is assumed to feed each rail from above through bumps on a 50 um grid with 16 um pads,
 and sign-off's power sources are the M9 points under each pad (to be confirmed by wafer integration). The

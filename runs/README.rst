@@ -483,6 +483,44 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 0 (DRC), 0 (routing check)
      - 8,172.8
+   * - ``power_breakdown``
+     - spe
+     - release 1.0's sign-off power sorted by part: 131.8 mW, of which 50.3 in the tiles, 58.9 in the SRAMs
+       (*estimate*) and 22.6 in the top's cells
+     -
+     -
+     -
+     -
+     -
+     - 8,172.8
+   * - ``spe_power``
+     - lane
+     - layout rebuilt, equal to release 1.0's; sign-off with the new top RTL: SIGNOFF PASS, 28 passed, 3.29 mW
+     - +39.8
+     -
+     - +10.4
+     -
+     - 0 (router), 0 (DRC), 0 (routing check)
+     - 2,822.3
+   * - ``spe_power``
+     - spe
+     - global route, new RTL and clock tree
+     - +15.9
+     -
+     - +13.1
+     - 0
+     -
+     -
+   * - ``spe_power``
+     - spe
+     - repairs and local routings to ``5_7_local``: +8.0 / +8.0 ps extracted at ``5_5_vt``; power check
+       82.9 mW (*estimate*); first spacing round 507 markers, stopped in the second
+     - +8.0
+     -
+     - +8.0
+     -
+     - 0 (router), 507 (spacing check)
+     -
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

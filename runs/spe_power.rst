@@ -79,7 +79,8 @@ only its changed nets with every other net held::
     5_5_vt     setup +8.0 ps, hold +8.0 ps on the extracted wires; 8 slew drivers to SLVT
     5_6_eco    +19.9 ps planned, hold +10.4 ps; 16 nets changed, 19 more over a changed cell
     5_7_local  35 nets routed
-    5_8        round 1: the 1,302 nets of the three local routings checked in 400 windows
+    5_8        round 1: the 1,302 nets of the three local routings checked in 400 windows,
+               507 markers, 576 nets to route again
 
 The first trial of ``5_4_local`` stopped with unrouted nets (``FLW-0198``). The local routing drops the
 guides of the nets that it holds, and the incremental global route of the next repair gave guides only to
@@ -162,3 +163,33 @@ The element draws 82.9 mW against the target of at most 118.6 mW, 37% below rele
 cells draw 18.0 mW (22.6 in release 1.0) and its SRAMs' views 10.6 mW. The tiles and the SRAMs' views
 give most of the saving, and both come from cycles outside sweeps: in a run of sweeps without pauses the
 enables would save little (Specification, section Stage enables).
+
+Spacing rounds
+--------------
+
+The first spacing round checked the 1,302 nets that the three local routings took, in 400 windows of at
+most 40 um, in 45 minutes, and found 507 markers, 470 of them between two nets::
+
+    [INFO FLW-0203] round 1: 1302 nets checked, 507 markers, 576 nets to route again
+
+By rule, 364 are corner spacing, 111 end-of-line keep-out on M2 to M5, 22 end-of-line spacing, 8 metal
+spacing and 2 minimum width. In run ``spe_spacing`` the 61 nets of one local routing left 6. The router
+keeps no end-of-line or corner spacing against the held nets' special shapes, so the misses grow with the
+number of nets routed locally, and the two larger repairs now route some 1,400 nets so. The build was
+stopped in the second round, before the finish, so this layout has no GDS, views or sign-off run, and its
+clock insertion, skew, slew and timing after routing were not measured beyond the repairs' own figures
+above.
+
+What is open
+------------
+
+- The spacing misses of the local routings. A local routing that leaves fewer of them (nets near the
+  changed ones routed again with them instead of held, or the router's checker between the repairs) is the
+  next step, judged on the first round's marker count; until then the rounds, at some 45 minutes of
+  checking for the first, cost much of the time that the local routings save.
+- The top's sign-off, the own checks, ``make result-random`` and ``make handoff`` on this layout, and the
+  views against flat timing.
+- The release run of release 1.1 from a clean clone, and its stage times.
+
+Not run here: the top's GDS, views, sign-off and own checks on this layout. The power figure above comes
+from sign-off's power check alone, on the routed database ahead of the spacing rounds.

@@ -94,9 +94,21 @@ Open, with no row in `signoff/pending`, since no limit is missed:
   every release, meets setup and hold on those paths.
 - The top's DRC check draws 174 of the die's 868 windows; the others have not been checked.
 - The SRAMs have typical views only, so the top's timing and power are estimates.
-- A clean `make signoff` takes about six and a half hours of run time at eight threads to build both
-  levels, most of it in the top's detailed routing and the two routed repairs that route every net again,
-  and about an hour more for both sign-off runs and the own checks (`runs/release_1.0.rst`).
+- A clean `make signoff` of release 1.0 took about six and a half hours of run time at eight threads to
+  build both levels, most of it in the top's detailed routing and the two routed repairs that route every
+  net again, and about an hour more for both sign-off runs and the own checks (`runs/release_1.0.rst`).
+  On main the repairs route only their changed nets (38 and 23 minutes in `spe_power`, against 1 h 48 min
+  and 2 h 4 min), but their 1,302 locally routed nets left 507 spacing markers beside held wires in the
+  first spacing round, which the rounds had not cleared when the build was stopped.
+
+Open for release 1.1 (main after release 1.0):
+- The power build `spe_power` reached the spacing rounds. Its GDS, views, the top's sign-off, the own
+  checks, `make result-random` and `make handoff` have not run on it, and no release run of main has been
+  made. Release 1.0 at commit ef5a17f stays the signed-off state and is still buildable.
+- The element's power on that build's routed database is 82.9 mW by sign-off's power check (*estimate*),
+  within the target of 118.6 mW.
+- The hand-off's per-corner SDC files and early port timing, and the clock slew check over every pin of
+  both trees, have been run on release 1.0's layout only.
 
 ## Building and testing
 
@@ -113,7 +125,7 @@ Yosys with its built-in slang reader, Verilator, Icarus Verilog, KLayout, the OR
 | `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS, hand-off views and `signoff run signoff/spe.toml` (after the lane's) |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at both levels, the own checks on the final results (`scripts/signoff_checks.sh`: flat timing, flat insertion and skew, scan flush, four-state reset, SLVT, outline, channels, floorplan, bump sources, read-to-write depth, clock slew at SS) and each own check on its bad input (`tests/checks/run.sh`); it exits non-zero on any miss that `signoff/pending` does not list |
 | `make result-random` | the random run at seeds 1 to 4 on the RTL and on both levels' final netlists (`LANE_NETLIST`, `SPE_NETLIST`), printing each run's link and output-port beat counts, the points compared and the first mismatch; it fails on any mismatch, miscount, missing count line, simulator error or time-out |
-| `make handoff` | both levels' GDS, LEF, netlists, Liberty and SPEF at SS and FF and every mode's SDC in `build/handoff/` with `manifest.txt` and `SHA256SUMS`, each LEF, Liberty and SDC read back once (`readback/summary.txt`); `make handoff-bad-inputs` then runs each readback on a spoiled view |
+| `make handoff` | both levels' GDS, LEF, netlists, Liberty and SPEF at SS and FF, a self-contained SDC file for each mode and corner, and the top's early port timing (`early_arcs/`) in `build/handoff/` with `manifest.txt` and `SHA256SUMS`, each LEF, Liberty and SDC read back once (`readback/summary.txt`); `make handoff-bad-inputs` then runs each readback on a spoiled view |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from fixed seeds |
 
 Every stage writes its database under `build/flow/<level>/` and reruns when the content of its inputs
