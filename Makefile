@@ -16,7 +16,7 @@ SPE_RTL ?= $(call rtl_files,design.json)
 OPENROAD_VERSION := $(word 1,$(shell openroad -version 2>/dev/null | tail -1))
 YOSYS_VERSION := $(word 2,$(shell yosys -V 2>/dev/null))
 # the top's stages run at a thread count of their own, held in the stamps
-SPE_THREADS ?= 8
+SPE_THREADS ?= 12
 threads = $(if $(filter spe,$(1)),$(SPE_THREADS),$(NUM_CORES))
 TOOLS = openroad=$(OPENROAD_VERSION) yosys=$(YOSYS_VERSION) threads=$(call threads,$(1))
 LIBRARY := flow/lib/platform.tcl flow/lib/setup.tcl flow/lib/stamp.sh

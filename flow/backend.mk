@@ -2,8 +2,9 @@
 # same content stamps as the stages before. Routing runs take their own
 # thread count, held in the stamps, so that a rerun routes alike.
 BACKEND_THREADS ?= 8
-BACKEND_TOOLS := openroad=$(OPENROAD_VERSION) threads=$(BACKEND_THREADS)
-BACKEND_INPUTS = $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_common.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $(BACKEND_TOOLS)
+backend_threads = $(if $(filter spe,$(1)),$(SPE_THREADS),$(BACKEND_THREADS))
+BACKEND_TOOLS = openroad=$(OPENROAD_VERSION) threads=$(call backend_threads,$(1))
+BACKEND_INPUTS = $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_common.sdc constraints/$(1)_func.sdc /opt/signoff/sdc.tcl $(call BACKEND_TOOLS,$(1))
 
 # $(1) level, $(2) result, $(3) script, $(4) previous result, $(5) further inputs, $(6) settings
 define backend_stage
@@ -12,8 +13,8 @@ $(OUT)/$(1)/$(2).stamp: FORCE $(OUT)/$(1)/$(4) $(filter $(OUT)/%,$(5))
 	@flow/lib/stamp.sh $$@ $(OUT)/$(1)/$(4) $(3) $(5) $(6) $(call BACKEND_INPUTS,$(1))
 $(OUT)/$(1)/$(2): $(OUT)/$(1)/$(2).stamp
 	@echo "$(2) $(1)"
-	BLOCK=$(1) OUT=$(OUT)/$(1) NUM_CORES=$(BACKEND_THREADS) $(6) \
-	  openroad -threads $(BACKEND_THREADS) -no_init -exit $(3) > $(OUT)/$(1)/$(2).log 2>&1 \
+	BLOCK=$(1) OUT=$(OUT)/$(1) NUM_CORES=$(call backend_threads,$(1)) $(6) \
+	  openroad -threads $(call backend_threads,$(1)) -no_init -exit $(3) > $(OUT)/$(1)/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(OUT)/$(1)/$(2).log | head; exit 1; }
 endef
 

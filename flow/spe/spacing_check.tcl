@@ -30,55 +30,57 @@ if {[info exists ::env(CHECK_LISTS)]} {
   }
 }
 
-# The router's checker runs 1 um around each net's wires. Called once a net,
-# the first round of run spe_spacing took 190 s for 61 nets, and the three
-# local routings here take some thousand, so boxes that touch are checked
-# together while their union stays within window_size on each side.
-set window_size [expr {40 * $dbu}]
-set windows {}
-foreach name $routed {
-  lassign [wire_bounds [$block findNet $name]] x0 y0 x1 y1
-  set box [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
-  set joined 0
-  for {set index 0} {$index < [llength $windows]} {incr index} {
-    lassign [lindex $windows $index] wx0 wy0 wx1 wy1
-    lassign $box bx0 by0 bx1 by1
-    if {$bx0 > $wx1 || $wx0 > $bx1 || $by0 > $wy1 || $wy0 > $by1} {
-      continue
-    }
-    set union [list [expr {min($wx0, $bx0)}] [expr {min($wy0, $by0)}] [expr {max($wx1, $bx1)}] [expr {max($wy1, $by1)}]]
-    lassign $union ux0 uy0 ux1 uy1
-    if {$ux1 - $ux0 <= $window_size && $uy1 - $uy0 <= $window_size} {
-      lset windows $index $union
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    lappend windows $box
-  }
-}
-utl::info FLW 208 "round $round: [llength $routed] nets in [llength $windows] windows"
-
-set markers {}
-set count 0
-foreach window $windows {
-  set report $out/5_8_round$round.$count.drc.rpt
-  drt::check_drc -box $window -output_file $report -marker_name spacing_${round}_$count
+# The router's checker works in tiles of 7 gcells and reports false markers at
+# their edges: on a routed lane that the router had left without a violation it
+# reported 57 markers, and 258 others with the gcell grid moved by three and a
+# half gcells, none of them in both. The die is therefore checked twice, the
+# second time on the moved grid, and a marker counts only where both checks
+# report it. Each call reads the whole design first, so one check of the die
+# takes about as long as one of a small window (400 windows took 45 minutes in
+# run spe_power).
+proc die_markers {report name} {
+  set die [[ord::get_db_block] getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report -marker_name $name
+  set found {}
   set stream [open $report]
   foreach {match type sources box layer} [regexp -all -inline \
       {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]+) on Layer (\S+)} [read $stream]] {
-    set nets [lmap {match net} [regexp -all -inline {net:(\S+)} $sources] {set net}]
-    foreach net $nets {
-      if {$net in $routed} {
-        dict set markers "$type $layer $box" $nets
-      }
-    }
+    set nets [lsort [lmap {match net} [regexp -all -inline {net:(\S+)} $sources] {set net}]]
+    dict set found "$type $layer $box" $nets
   }
   close $stream
-  file delete $report
-  incr count
+  return $found
 }
+
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set first [die_markers $out/5_8_round$round.drc.rpt spacing_$round]
+$grid resetGrid
+$grid addGridPatternX [expr {[lindex $grid_x 0] - $step_x * 7 / 2}] [expr {[llength $grid_x] + 4}] $step_x
+$grid addGridPatternY [expr {[lindex $grid_y 0] - $step_y * 7 / 2}] [expr {[llength $grid_y] + 4}] $step_y
+set second [die_markers $out/5_8_round$round.moved.drc.rpt spacing_moved_$round]
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] $step_x
+$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] $step_y
+if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} {
+  utl::error FLW 209 "the gcell grid was not restored after the second check"
+}
+
+set markers {}
+dict for {marker nets} $first {
+  if {![dict exists $second $marker] || [dict get $second $marker] ne $nets} {
+    continue
+  }
+  foreach net $nets {
+    if {$net in $routed} {
+      dict set markers $marker $nets
+    }
+  }
+}
+utl::info FLW 208 "round $round: [dict size $first] and [dict size $second] markers in the two checks of the die, [dict size $markers] in both beside the [llength $routed] nets"
 
 # Each marker's signal nets are routed again together, the held one on guides
 # drawn from its own wire, so that the router sees the rule between them.
