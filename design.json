@@ -65,7 +65,8 @@
       "+test=phases",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_request"
     ]
   },
   "spec": "doc/specification.rst",

@@ -137,12 +137,14 @@ are those of the Specification, section Verification.
    * - N1
      - The outcome of a register request that a core reset interrupts was left open.
      - Minor
-     - The Interface states it. A request that the core had not performed when its reset took effect is
-       performed after the reset. One that it had performed is either complete, with a write cleared by
-       the reset, or performed again, and the Interface bounds which by the times of ``reg_req`` and
-       ``reg_ack`` against the edge at which the core serves again.
-     - ``reset_core`` and ``reset_both``, in every clk cycle of a register request, each outcome checked
-       against those bounds.
+     - The Interface states it. ``reg_ack`` does not rise from the assertion of the internal core reset
+       until the core serves again, and the register side releases no request meanwhile, so the core
+       then performs every request that the register side held at the assertion. A request without an
+       acknowledge when the core reset is asserted is therefore performed after the reset and only then
+       acknowledged.
+     - ``reset_core`` and ``reset_both``, in every ``clk`` cycle of a register request, and
+       ``reset_request``, which sweeps a register request over a core reset of minimum length, checks when
+       ``reg_ack`` rises against the edge at which the core serves again and reads back every write.
    * - P1
      - The lane stages were not numbered. Read with stage 0 as the tile input register, the assertion on
        the lanes' copy covered stage 15 too and would fire falsely when the room flag holds the top in the

@@ -234,14 +234,16 @@ edge at which the control registers reset, and a spare cycle for a pin change th
      - The register side of the register port drops its request and lowers ``reg_ack``. The register map
        and all core state keep their values, and a computation in progress continues.
 
-From power-up until the core reset has taken effect, two rising edges of ``clk`` after ``rst_n`` falls,
+From power-up until the internal core reset is asserted (Pearlite-SPE Interface, section Resets at the ports),
 ``halo_<n>_ready`` and ``out_valid`` come from the power-up state of their flops and can be high, so the
-router ignores the element's ports until then. The host likewise ignores ``reg_ack`` until two rising edges
-of ``reg_clk`` after ``reg_rst_n`` falls. A core reset alone loses the beats that the element holds, so a
-problem in progress cannot continue on that element and the array restarts the problem. The outcome of a
-register request that a reset meets is given in the Interface, section Resets at the ports. In ``shift``
-both clocks run at 10 ns with ``scan_en`` high, and the nine chains are reached through ``scan_in`` and
-``scan_out``.
+router ignores the element's ports until then. The host likewise ignores ``reg_ack`` until the internal
+register reset is asserted, after the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls. At
+power-up, ``reg_rst_n`` must have been low for its minimum length before ``rst_n`` rises, because the register
+side's power-up state can hold a request that the core performs when it first serves. A core reset alone loses
+the beats that the element holds, so a problem in progress cannot continue on that element and the array
+restarts the problem. The outcome of a register request that a reset meets is given in the Interface, section
+Resets at the ports. In ``shift`` both clocks run at 10 ns with ``scan_en`` high, and the nine chains are
+reached through ``scan_in`` and ``scan_out``.
 
 
 Power feed and IR drop
@@ -440,11 +442,14 @@ setup and hold slack, with those of the project's constraints read in OpenROAD o
 tolerance is 0.1 ps, against delays written to 0.001 ps, and on the release layout the largest difference
 was 0.001 ps.
 
-The release's shift constraints hold ``scan_en`` high. The constraints after the release hold it only at
-the scan enables of the ``reg_clk`` domain and time it everywhere else. The kit's clock gates give the fall of their clock
-arc a condition on the enables, and OpenSTA disables the gate's other arc where that condition holds, so
-with ``scan_en`` high no rising edge passes a gate. The kit's SEQ libraries must therefore be read with that
-condition removed from the gates' ``GCLK`` arcs, as sign-off and the readback do.
+The release's shift constraints hold ``scan_en`` high. The constraints after the release hold it at no pin
+in ``shift``. They time it against ``clk`` into the core domain and against ``reg_clk``, at the same
+budget, into the scan enables of the ``reg_clk`` domain's flops and the test enables of its two clock gates,
+and cut only its paths from the budget against ``clk`` into those pins. The kit's clock gates give the fall
+of their clock arc a condition on the enables, and OpenSTA disables the gate's other arc where that
+condition holds, so where a file holds ``scan_en`` or a gate's enable high no rising edge passes the gate.
+The kit's SEQ libraries must therefore be read with that condition removed from the gates' ``GCLK`` arcs,
+as sign-off and the readback do.
 
 
 Early port timing

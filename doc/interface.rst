@@ -192,8 +192,10 @@ Every access is a four-phase handshake on ``reg_clk``:
 
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and keeps all four stable
    until it sees ``reg_ack`` high.
-2. The element performs the access in the ``clk`` domain at one edge and raises ``reg_ack``. For a
-   read, ``reg_rdata`` holds the value read while ``reg_ack`` is high. After a write it is 0.
+2. The element performs the access at the third rising edge of ``clk`` after the ``reg_clk`` edge that
+   takes ``reg_req``, and ``reg_ack`` rises at the third rising edge of ``reg_clk`` after that. Each
+   crossing can take one edge more. For a read, ``reg_rdata`` holds the value read while ``reg_ack`` is
+   high. After a write it is 0.
 3. The host lowers ``reg_req``.
 4. The element lowers ``reg_ack``. The host raises its next ``reg_req`` only after it sees ``reg_ack`` low.
 
@@ -331,17 +333,24 @@ Resets at the ports
 ===================
 
 The timing and minimum length of each reset are given in the Pearlite-SPE Specification, section Resets.
+The internal core reset is asserted after the second rising edge of ``clk`` after ``rst_n`` falls, and the
+core's control registers reset at the third. It is released after the second rising edge of ``clk`` after
+``rst_n`` rises. Every count of ``clk`` edges after a change of ``rst_n`` in this section is one more where
+the first edge misses the change.
 
 While the internal core reset is asserted, each ``halo_<n>_ready`` and ``out_valid`` is low and no beat
-transfers. The beats held in the halo buffers and the result queue are lost, including those accepted in
-the cycles before the reset took effect. An offered beat is withdrawn, which is the only case in which
+transfers. The beats held in the halo buffers and the result queue are lost, including those accepted
+before the internal core reset was asserted. An offered beat is withdrawn, which is the only case in which
 ``out_valid`` falls before a transfer. In the first cycle after the core reset ends, each
 ``halo_<n>_ready`` is high and a beat offered in that cycle transfers at its closing edge, and ``out_valid``
-is low. A register request performed from that cycle on finds the register map at its reset values and the
-element idle, and a COMMAND is accepted. The core domain serves no register request for 15 cycles after its
-internal reset ends. It serves again from the 18th rising edge of ``clk`` after ``rst_n`` rises, about 19
-cycles, so the first register access after a core reset takes about 19 cycles of ``clk`` plus the crossing
-of its acknowledge into ``reg_clk``.
+is low.
+
+The core domain serves no register request for 15 cycles after its internal reset ends, and serves again
+from the 18th rising edge of ``clk`` after ``rst_n`` rises. A register request performed from then on finds
+the register map at its reset values and the element idle, and a COMMAND is accepted. ``reg_ack`` does not
+rise from the assertion of the internal core reset until the core serves again. The core's serving state
+crosses into ``reg_clk`` beside the acknowledge, so ``reg_ack`` rises at the earliest at the third rising
+edge of ``reg_clk`` after the 18th edge, and one edge later where a crossing takes one more.
 
 While the internal register reset is asserted, ``reg_ack`` and ``reg_rdata`` are low. In the first cycle after
 it ends, ``reg_ack`` is low and a ``reg_req`` that is high is taken as a new request. The register side
@@ -357,32 +366,29 @@ A register request that a reset meets has these outcomes:
    * - Reset
      - Outcome for the request
    * - Core reset alone
-     - The register side keeps the request, and the core domain performs the request that the register side
-       holds when it serves again, at the 18th rising edge of ``clk`` after ``rst_n`` rises. The register
-       side holds a request until the ``reg_clk`` edge after ``reg_req`` falls, and the core sees it two
-       ``clk`` edges late. A request that the reset interrupts, one that the core had not performed when its
-       reset took effect, is therefore performed after the reset. The following requests are performed after
-       the reset, so a write takes effect after it and a read returns the value after it:
+     - The register side keeps the request, and when the core serves again it performs the request that the
+       register side then holds. From the assertion of the internal core reset until the core serves again,
+       the register side takes no acknowledge and releases no request, so it holds every request that it
+       held at the assertion, even one whose ``reg_req`` falls meanwhile. It releases a request at the
+       ``reg_clk`` edge after ``reg_req`` falls, and the core sees it two ``clk`` edges late. A ``reg_ack``
+       that is high stays high until ``reg_req`` falls, whatever the core reset does. The outcome depends on
+       whether ``reg_ack`` rose before the internal core reset was asserted:
 
-       * a request raised after ``rst_n`` has been low for one ``reg_clk`` cycle,
-       * a request whose ``reg_ack`` has not risen when the core serves again,
-       * a request whose ``reg_req`` is still high at the 16th rising edge of ``clk`` after ``rst_n`` rises.
+       #. It had not. The request is performed after the reset and then acknowledged, whether or not the
+          core performed it before the reset, so a write takes effect after the reset and a read returns the
+          value after it. Every request raised after ``rst_n`` falls has this outcome.
+       #. It had. The request was performed before the reset, and the reset clears a write. It is performed
+          again after the reset if the register side still held it at the assertion, and not if ``reg_req``
+          fell at least one ``reg_clk`` cycle before the assertion. Whether it is performed again when
+          ``reg_req`` falls in the last ``reg_clk`` cycle before the assertion is free. Where ``reg_req``
+          falls before the core serves again, ``reg_ack`` falls only after the core has performed the request
+          again.
 
-       The core's reset takes effect at the third rising edge of ``clk`` after ``rst_n`` falls, and a
-       request outstanding when ``rst_n`` falls may have been performed at an edge before. Its outcome is one
-       of two:
-
-       #. It was performed before the reset, and the reset clears a write. ``reg_ack`` can then rise from
-          that access during the reset or up to about three ``reg_clk`` cycles after ``rst_n`` rises, before
-          the core serves again, and a read returns the value from before the reset. The core does not
-          perform the request again if ``reg_req`` fell at least one ``reg_clk`` cycle before the 16th edge.
-       #. It is performed after the reset, as above. This includes a request whose ``reg_ack`` rose from the
-          access before the reset while its ``reg_req`` stays high until the 16th edge.
-
-       Whether a request whose ``reg_req`` falls in the last ``reg_clk`` cycle before the 16th edge is
-       performed again is free. A host therefore reads a register back after a core reset to know whether
-       a write met by the reset took effect. A read acknowledged before the core serves again returns the
-       value from before the reset, and one acknowledged after it the value after the reset.
+       A request whose ``reg_req`` is high when the internal core reset is asserted or when ``rst_n`` rises
+       is therefore performed after the reset, and a write takes effect then. A read returns the value of the
+       access that first raised its ``reg_ack``. An access performed again after the reset does not change
+       ``reg_rdata``. A host reads a register back after a core reset to know whether a write acknowledged
+       before the reset took effect.
    * - Register reset alone
      - The request is dropped and ``reg_ack`` falls. The request may or may not have been performed, and the
        host repeats it after the reset. A ``reg_req`` still high when the reset ends is taken as a new

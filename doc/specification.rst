@@ -88,11 +88,16 @@ Clocks, modes and corners
      - 5.0 ns
      - Register port, 200 MHz, asynchronous to ``clk``.
 
+The function is specified at these two periods only, because the register port's behaviour across a core
+reset depends on their ratio (Pearlite-SPE Interface, section Resets at the ports).
+
 The functional mode is ``func``, with ``scan_en`` at 0. In the scan shift mode ``shift`` both clocks run at
 10 ns. Its constraints time ``scan_en`` against ``clk`` into every scan enable and clock-gate test enable of
-the core domain, and hold it at 1 at those of the ``reg_clk`` domain, where a budget against ``clk`` would
-cross between the clocks. Setup and hold are met at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV, a setup uncertainty of
-33 ps and a hold uncertainty of 8 ps.
+the core domain, and against ``reg_clk``, at the same budget, into the scan enables of the ``reg_clk``
+domain's flops and the test enables of its two clock gates. Only the paths from the budget against ``clk``
+into those pins are cut, because they cross between the clocks. Setup and hold are met at SS (0.63 V,
+100 C) and hold also at FF (0.77 V, 0 C), with 5% OCV, a setup uncertainty of 33 ps and a hold uncertainty
+of 8 ps.
 
 
 Arithmetic
@@ -211,7 +216,9 @@ Units and data flow
    * - Register block (``reg_block``)
      - The register port in the ``reg_clk`` domain and the register map in the ``clk`` domain. The
        request crosses into ``clk`` through a two-flop synchronizer with address and data held, and the
-       acknowledge returns the same way.
+       acknowledge returns the same way. The core's serving state returns beside the acknowledge through
+       two flops, and the register side takes an acknowledge and releases a request only while they show the
+       core serving.
    * - Reset entry
      - The synchronizers ``u_core_reset_sync`` and ``u_reg_reset_sync`` (``synchronizer``).
 
@@ -274,8 +281,9 @@ accepts it until the edge given below.
      - Busy until
    * - 1
      - LOAD
-     - Sets the sweep number k to 1 and the coefficient index to 0, takes the next 256 beats of the xm link
-       and writes them into words 0 to 255 of plane 0. It sends nothing.
+     - Sets the sweep number k to 1 and the coefficient index to 0 at the edge after the one that accepts
+       it, takes the next 256 beats of the xm link and writes them into words 0 to 255 of plane 0. It sends
+       nothing.
      - the last plane write
    * - 2
      - SEND
@@ -292,6 +300,9 @@ accepts it until the edge given below.
      - DISCARD
      - Takes the next 256 beats of every link and drops them.
      - the last halo read
+
+LOAD and DISCARD read one beat of each link that they take at each advancing edge, from the second edge
+after the one that accepts them until they have read 256.
 
 The sweep number k has 16 bits. Only core reset and LOAD set it to 1. It advances by one at the last plane
 write of each sweep, continues across RUN commands and wraps from 65535 to 0. RUN 1 followed by RUN 2
@@ -619,25 +630,31 @@ for ``reg_clk``. Each passes through a two-flop synchronizer clocked by its own 
 synchronizer output is the domain's internal reset. The internal reset is asserted one edge after the first
 edge that samples the pin low, and released one edge after the first edge that samples it high. A pin change
 that meets no setup time at an edge can be sampled one edge later. Every control register resets
-synchronously on the internal reset, all at its first edge, and data-path registers have no reset.
+synchronously on the internal reset, all at its first edge, and data-path registers have no reset. The
+exception is the pair of ``reg_clk`` flops that carry the core's serving state to the register side, which
+the internal core reset clears asynchronously and the register reset does not clear.
 
 A core reset alone resets the core domain. The register map returns to its reset values, the sequencer
 becomes idle with k = 1 and coefficient index 0, the halo buffers and the result queue become empty and
 the beats in them are lost, a command in progress is abandoned, and the stall flags clear. The SRAM
-contents are kept. The register side of the register port is not reset and keeps a pending request.
+contents are kept. The register side of the register port keeps a pending request.
 
 A register reset alone resets the register side of the register port. It drops the request in progress and
 lowers ``reg_ack``. The registers of the register map and all core-domain state keep their values.
 
 No port accepts or offers a transfer while the logic behind it is in reset. The halo links' ready and
-``out_valid`` are low while the internal core reset is asserted, and ``reg_ack`` is low while the internal
-register reset is asserted. In the first cycle after a reset ends, the ports already show their reset
-state. The Pearlite-SPE Interface gives the outcomes at the ports.
+``out_valid`` are low while the internal core reset is asserted, and ``reg_ack`` does not rise from its
+assertion until the core serves register requests again. ``reg_ack`` is low while the internal register
+reset is asserted. In the first cycle after a reset ends, the ports already show their reset state. The
+Pearlite-SPE Interface gives the outcomes at the ports.
 
 Each reset pin must stay low for at least 4 cycles of its own clock (``rst_n`` 4 cycles of ``clk``,
-``reg_rst_n`` 4 cycles of ``reg_clk``). The length covers the two synchronizer stages, one edge at which
-the internal reset is asserted and the control registers reset, and one spare cycle for an assertion that the
-first sampling edge misses.
+``reg_rst_n`` 4 cycles of ``reg_clk``). The length covers the two synchronizer stages, after which the
+internal reset is asserted, the edge at which the control registers reset, and one spare cycle for an
+assertion that the first sampling edge misses.
+
+At power-up, ``reg_rst_n`` must have been low for its minimum length before ``rst_n`` rises, because the
+register side's power-up state can hold a request that the core performs when it first serves.
 
 
 Floorplan
@@ -820,6 +837,11 @@ every output beat with the model's bit for bit.
    * - reset_core, reset_reg, reset_both
      - Each reset alone and both together at the minimum length, in mid-traffic and in every phase of a
        register request, with an access in the first cycle after the reset.
+   * - reset_request
+     - A register write or read swept over a core reset of 4 and 5 cycles, which falls in steps of a third
+       of a cycle after ``reg_req`` rises, with the host holding ``reg_req`` up to three ``reg_clk`` cycles
+       longer after ``reg_ack``. Each outcome is checked against the Pearlite-SPE Interface, section Resets
+       at the ports, and every write is read back.
 
 ``make result-random`` runs the random run at seeds 1 to 4 on the RTL and on the final netlists of both
 levels together, in Verilator with the kit's cell models and the project's SRAM models (record

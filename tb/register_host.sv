@@ -6,7 +6,6 @@ module register_host
   input  logic        reset_pin,
   input  logic        reset_now,
   input  logic        reset_next,
-  input  logic        core_reset_recent,
   output logic        reg_req,
   output logic        reg_we,
   output logic [7:0]  reg_addr,
@@ -15,22 +14,29 @@ module register_host
   input  logic [31:0] reg_rdata
 );
 
-  // last access, with the times at which reg_req last rose and fell at the pin
+  // last access, with the times at which reg_req last rose and fell at the pin and reg_ack rose and fell
   realtime raise_time;
   realtime acknowledge_time;
+  realtime acknowledge_rise_time;
+  realtime acknowledge_fall_time;
   realtime pin_raise_time;
   realtime pin_lower_time;
   int attempts;
   realtime raise_times [$];
+  realtime last_rise_time;
+  realtime last_fall_time;
 
   // requests from any thread, performed in order by one process
   logic request_write [$];
   logic [7:0] request_address [$];
   logic [31:0] request_wdata [$];
+  int request_hold [$];
   int issued;
   int completed;
   logic [31:0] results [int];
   realtime acknowledge_times [int];
+  realtime acknowledge_rise_times [int];
+  realtime acknowledge_fall_times [int];
   realtime pin_raise_times [int];
   realtime pin_lower_times [int];
   int attempt_counts [int];
@@ -60,20 +66,31 @@ module register_host
 
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata);
+    held_access(write, address, wdata, 0, rdata);
+  endtask
+
+  // hold: reg_clk cycles for which reg_req stays high after reg_ack is seen, beyond the usual half cycle
+  task automatic held_access(input logic write, input logic [7:0] address, input logic [31:0] wdata,
+                             input int hold, output logic [31:0] rdata);
     int ticket;
     ticket = issued;
     issued++;
     request_write.push_back(write);
     request_address.push_back(address);
     request_wdata.push_back(wdata);
+    request_hold.push_back(hold);
     wait (completed > ticket);
     rdata = results[ticket];
     acknowledge_time = acknowledge_times[ticket];
+    acknowledge_rise_time = acknowledge_rise_times[ticket];
+    acknowledge_fall_time = acknowledge_fall_times[ticket];
     pin_raise_time = pin_raise_times[ticket];
     pin_lower_time = pin_lower_times[ticket];
     attempts = attempt_counts[ticket];
     results.delete(ticket);
     acknowledge_times.delete(ticket);
+    acknowledge_rise_times.delete(ticket);
+    acknowledge_fall_times.delete(ticket);
     pin_raise_times.delete(ticket);
     pin_lower_times.delete(ticket);
     attempt_counts.delete(ticket);
@@ -96,6 +113,7 @@ module register_host
       logic [7:0] address;
       logic [31:0] wdata;
       logic [31:0] rdata;
+      int hold;
       bit complete;
       bit abandoned;
       int cycles;
@@ -105,9 +123,11 @@ module register_host
         write = request_write[0];
         address = request_address[0];
         wdata = request_wdata[0];
+        hold = request_hold[0];
         request_write.delete(0);
         request_address.delete(0);
         request_wdata.delete(0);
+        request_hold.delete(0);
         complete = 0;
         abandoned = 0;
         tries = 0;
@@ -138,6 +158,7 @@ module register_host
               rdata = reg_rdata;
               acknowledge_times[completed] = $realtime;
               complete = 1;
+              repeat (hold) @(posedge reg_clk);
               break;
             end
             if (reset_now || cycles > limit_cycles) begin
@@ -145,6 +166,9 @@ module register_host
             end
           end
           @(negedge reg_clk);
+          if (complete) begin
+            acknowledge_rise_times[completed] = last_rise_time;
+          end
           pin_lower_times[completed] = $realtime;
           reg_req = 1'b0;
           if (!complete && cycles > limit_cycles) begin
@@ -169,10 +193,20 @@ module register_host
           end
         end
         results[completed] = rdata;
+        acknowledge_fall_times[completed] = last_fall_time;
         attempt_counts[completed] = tries;
         completed++;
       end
     end
+  end
+
+  // reg_ack rises and falls once in an access
+  always @(posedge reg_ack) begin
+    last_rise_time = $realtime;
+  end
+
+  always @(negedge reg_ack) begin
+    last_fall_time = $realtime;
   end
 
   // port rules
@@ -190,7 +224,7 @@ module register_host
       if (!reg_ack && reg_rdata !== 32'd0) begin
         fail($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
       end
-      if (previous_judged && previous_ack && reg_ack && !core_reset_recent && reg_rdata !== previous_rdata) begin
+      if (previous_judged && previous_ack && reg_ack && reg_rdata !== previous_rdata) begin
         fail("reg_rdata changed while reg_ack was high");
       end
     end

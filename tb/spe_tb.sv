@@ -15,10 +15,10 @@ module spe_tb;
   // beats that a link takes while nothing reads it
   localparam int HALO_BEATS = 131;
 
-  // after rst_n rises, the core serves register requests again at this clk edge, and performs
-  // the one that the register side held two edges before it
+  // the internal core reset is asserted at this clk edge after rst_n falls, and after rst_n rises
+  // the core serves register requests again at this clk edge
+  localparam int CORE_ASSERT_EDGE = 2;
   localparam int CORE_SERVE_EDGE = 18;
-  localparam int CORE_HELD_EDGE = 16;
   localparam real REGISTER_PERIOD_NS = 5.0;
 
   // clocks and resets
@@ -90,26 +90,34 @@ module spe_tb;
   wire core_reset_next = !core_sync_1;
   wire register_reset_now = !register_sync_2;
   wire register_reset_next = !register_sync_1;
-  bit core_reset_recent = 0;
-  int core_quiet_cycles = 0;
   realtime register_reset_end_time;
   longint cycle = 0;
+  int core_edges_since_fall = 0;
   int core_edges_since_rise = 0;
-  realtime core_held_time;
+  realtime core_assert_time;
   realtime core_serve_time;
+  bit core_serving = 1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
       core_edges_since_rise = 0;
+      if (core_edges_since_fall < 1000) begin
+        core_edges_since_fall++;
+      end
+      if (core_edges_since_fall == CORE_ASSERT_EDGE) begin
+        core_assert_time = $realtime;
+        core_serving = 0;
+      end
     end
-    else if (core_edges_since_rise < 1000) begin
-      core_edges_since_rise++;
-      if (core_edges_since_rise == CORE_HELD_EDGE) begin
-        core_held_time = $realtime;
+    else begin
+      core_edges_since_fall = 0;
+      if (core_edges_since_rise < 1000) begin
+        core_edges_since_rise++;
       end
       if (core_edges_since_rise == CORE_SERVE_EDGE) begin
         core_serve_time = $realtime;
+        core_serving = 1;
       end
     end
     core_sync_1 <= rst_n;
@@ -118,13 +126,23 @@ module spe_tb;
     if (!core_sync_1) begin
       judge_core <= 1;
     end
-    if (!rst_n || core_reset_now) begin
-      core_quiet_cycles <= 0;
+  end
+
+  // reg_ack rises neither while the core is in reset nor before it serves again, and the serving state
+  // then takes two reg_clk cycles at least to cross. A rise at the very edge that asserts the internal
+  // reset is left alone, since the two clocks are unrelated.
+  int early_acknowledges = 0;
+
+  always @(posedge reg_ack) begin
+    if (judge_core && judge_register && !core_serving && $realtime > core_assert_time) begin
+      early_acknowledges++;
+      fail($sformatf("reg_ack rose %0.3f ns after the internal core reset was asserted, before the core served again",
+                     $realtime - core_assert_time));
     end
-    else if (core_quiet_cycles < 1000) begin
-      core_quiet_cycles <= core_quiet_cycles + 1;
+    if (judge_core && judge_register && core_serving && core_serve_time > core_assert_time &&
+        $realtime - core_serve_time < 2.0 * REGISTER_PERIOD_NS) begin
+      fail($sformatf("reg_ack rose %0.3f ns after the core served again", $realtime - core_serve_time));
     end
-    core_reset_recent <= !rst_n || core_reset_now || core_quiet_cycles < 40;
   end
 
   always @(posedge reg_clk) begin
@@ -183,7 +201,6 @@ module spe_tb;
     .reset_pin         (!reg_rst_n),
     .reset_now         (register_reset_now),
     .reset_next        (register_reset_next),
-    .core_reset_recent (core_reset_recent),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
@@ -1197,10 +1214,37 @@ module spe_tb;
     end
   endtask
 
-  // a core reset (with_register: both resets) asserted at every clk cycle across register requests.
-  // A request outstanding when rst_n falls was performed either before the reset, which clears a
-  // write, or after it. Reads are told apart by the time of reg_ack, writes by that of reg_req's fall,
-  // with one clk cycle of margin on each side of the edge at which the core looks for a held request.
+  // strict_new where the last request must have been performed after the last core reset, strict_old
+  // where only before it. A request acknowledged before the internal core reset was asserted was
+  // performed before the reset, which clears a write unless the request is performed again. With the
+  // core reset alone it is performed again where reg_req is high at the assertion, and reg_ack then falls
+  // only after the core serves again. It is not where reg_req fell a reg_clk cycle or more before. A
+  // register reset drops the request, so both resets are judged with 10 ns of margin around the rise of
+  // rst_n.
+  task automatic judge_reset_request(input string what, input bit write, input bit with_register,
+                                     output bit strict_new, output bit strict_old);
+    bit acknowledged_late;
+    acknowledged_late = u_host.attempts > 1 || u_host.acknowledge_rise_time > core_assert_time;
+    if (!write) begin
+      strict_new = acknowledged_late || u_host.pin_raise_time >= core_reset_fall_time + 5.0;
+      strict_old = !strict_new;
+    end
+    else if (with_register) begin
+      strict_new = acknowledged_late || u_host.pin_lower_time > core_reset_rise_time + 10.0;
+      strict_old = !strict_new && u_host.pin_lower_time < core_reset_rise_time - 10.0;
+    end
+    else begin
+      strict_new = acknowledged_late || u_host.pin_lower_time > core_assert_time;
+      strict_old = !strict_new && u_host.pin_lower_time < core_assert_time - REGISTER_PERIOD_NS;
+    end
+    if (!with_register && !acknowledged_late && u_host.pin_lower_time > core_assert_time &&
+        u_host.acknowledge_fall_time < core_serve_time) begin
+      fail($sformatf("%s: reg_ack fell %0.3f ns before the core served again", what,
+                     core_serve_time - u_host.acknowledge_fall_time));
+    end
+  endtask
+
+  // a core reset (with_register: both resets) asserted at every clk cycle across register requests
   task automatic sweep_core_reset(input bit with_register, input int last_delay);
     logic [7:0] addresses [4];
     logic [31:0] values_earlier [4];
@@ -1221,9 +1265,9 @@ module spe_tb;
       for (int delay = 0; delay <= last_delay; delay++) begin
         int pick;
         bit write;
-        bit raised_late;
         bit strict_new;
         bit strict_old;
+        string what;
         logic [31:0] data;
         logic [31:0] after;
         pick = (delay + kind) % 4;
@@ -1242,26 +1286,16 @@ module spe_tb;
         while (core_edges_since_rise < CORE_SERVE_EDGE) begin
           @(posedge clk);
         end
-        raised_late = u_host.attempts > 1 || u_host.pin_raise_time >= core_reset_fall_time + REGISTER_PERIOD_NS;
-        if (write) begin
-          strict_new = raised_late || u_host.pin_lower_time > core_held_time + clock_period_ns;
-          strict_old = !raised_late &&
-                       u_host.pin_lower_time < core_held_time - REGISTER_PERIOD_NS - clock_period_ns;
-        end
-        else begin
-          strict_new = raised_late || u_host.acknowledge_time > core_serve_time;
-          strict_old = !strict_new;
-        end
+        what = $sformatf("%s of 0x%02h, reset %0d cycles in", write ? "write" : "read", addresses[pick], delay);
+        judge_reset_request(what, write, with_register, strict_new, strict_old);
         fixed += (strict_new || strict_old) ? 1 : 0;
         register_read(addresses[pick], after);
         if (write) begin
-          check_outcome($sformatf("write of 0x%02h, reset %0d cycles in", addresses[pick], delay), 1,
-                        after, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
+          check_outcome(what, 1, after, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
                         strict_new, strict_old);
         end
         else begin
-          check_outcome($sformatf("read of 0x%02h, reset %0d cycles in", addresses[pick], delay), 0,
-                        data, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
+          check_outcome(what, 0, data, values_earlier[pick], values_new[pick], reset_value(addresses[pick]),
                         strict_new, strict_old);
           if (after !== reset_value(addresses[pick])) begin
             fail($sformatf("register 0x%02h reads %h after core reset", addresses[pick], after));
@@ -1279,6 +1313,167 @@ module spe_tb;
     end
     $display("reset sweep: %0d requests, %0d with one allowed outcome; of the others %0d performed before the reset, %0d after",
              2 * (last_delay + 1), fixed, performed_before, performed_after);
+  endtask
+
+  // rst_n falls a fraction of a clk cycle after the first clk edge that follows delay, so that no clk
+  // edge samples it as it changes, and rises the same fraction after the length-th edge that samples it low
+  task automatic core_reset_between_edges(input real delay, input real fraction, input int length);
+    #(delay);
+    @(posedge clk);
+    #(fraction * clock_period_ns);
+    rst_n = 1'b0;
+    core_resets++;
+    core_reset_fall_time = $realtime;
+    repeat (length) @(posedge clk);
+    #(fraction * clock_period_ns);
+    rst_n = 1'b1;
+    core_reset_rise_time = $realtime;
+  endtask
+
+  // counts of test reset_request
+  int request_count = 0;
+  int request_writes = 0;
+  int request_reads = 0;
+  int acknowledged_late_count = 0;
+  int acknowledged_early_count = 0;
+  int writes_lost = 0;
+  int writes_cleared = 0;
+  int writes_repeated = 0;
+  int reads_stale = 0;
+  int request_free = 0;
+  int request_early_base = 0;
+  bit request_counts_printed = 0;
+
+  function automatic void print_request_counts();
+    request_counts_printed = 1;
+    $display("request sweep: %0d requests (%0d writes, %0d reads), %0d acknowledged after the internal core reset was asserted, %0d of them before the core served again",
+             request_count, request_writes, request_reads, acknowledged_late_count,
+             early_acknowledges - request_early_base);
+    $display("request sweep: of those acknowledged after, %0d writes lost and %0d reads with the value from before the reset",
+             writes_lost, reads_stale);
+    $display("request sweep: %0d acknowledged before, of whose writes %0d were cleared by the reset and %0d performed again; %0d with either outcome allowed",
+             acknowledged_early_count, writes_cleared, writes_repeated, request_free);
+  endfunction
+
+  final begin
+    if (test == "reset_request" && !request_counts_printed) begin
+      print_request_counts();
+    end
+  end
+
+  // one request met by a core reset, and its outcome read back once the core serves again. A write to
+  // COMMAND starts LOAD, which no beat ends, so STATUS tells whether it was performed after the reset.
+  task automatic request_across_reset(input bit write, input logic [7:0] address, input logic [31:0] earlier,
+                                      input logic [31:0] written, input int hold, input real delay,
+                                      input real fraction, input int length);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] expected_new;
+    logic [31:0] expected_old;
+    bit command_write;
+    bit acknowledged_late;
+    bit strict_new;
+    bit strict_old;
+    string what;
+    command_write = write && address == ADDRESS_COMMAND;
+    if (!write) begin
+      register_write(address, earlier);
+    end
+    fork
+      begin
+        repeat (2) @(posedge reg_clk);
+        u_host.held_access(write, address, written, hold, data);
+      end
+      begin
+        @(posedge reg_req);
+        core_reset_between_edges(delay, fraction, length);
+      end
+    join
+    while (core_edges_since_rise < CORE_SERVE_EDGE) begin
+      @(posedge clk);
+    end
+
+    what = $sformatf("%s of 0x%02h held %0d cycles, rst_n low %0d cycles from %0.3f ns after reg_req rose, reg_ack rose %0.3f ns after the internal core reset",
+                     write ? "write" : "read", address, hold, length, core_reset_fall_time - u_host.pin_raise_time,
+                     u_host.acknowledge_rise_time - core_assert_time);
+    acknowledged_late = u_host.acknowledge_rise_time > core_assert_time;
+    judge_reset_request(what, write, 0, strict_new, strict_old);
+    register_read(command_write ? ADDRESS_STATUS : address, after);
+
+    request_count++;
+    request_writes += write ? 1 : 0;
+    request_reads += write ? 0 : 1;
+    acknowledged_late_count += acknowledged_late ? 1 : 0;
+    acknowledged_early_count += acknowledged_late ? 0 : 1;
+    request_free += (strict_new || strict_old) ? 0 : 1;
+    if (write) begin
+      expected_new = command_write ? {16'd1, 12'd0, OP_LOAD, 1'b1} : written & read_mask(address);
+      expected_old = command_write ? {16'd1, 16'd0} : reset_value(address);
+      if (acknowledged_late && after !== expected_new) begin
+        writes_lost++;
+      end
+      if (!acknowledged_late) begin
+        writes_cleared += after === expected_old ? 1 : 0;
+        writes_repeated += after === expected_new ? 1 : 0;
+      end
+      check_outcome(what, 1, after, expected_old, expected_new, expected_old, strict_new, strict_old);
+    end
+    else begin
+      if (acknowledged_late && data !== reset_value(address)) begin
+        reads_stale++;
+      end
+      check_outcome(what, 0, data, earlier & read_mask(address), written, reset_value(address), strict_new,
+                    strict_old);
+      if (after !== reset_value(address)) begin
+        fail($sformatf("%s: register reads %h after the reset, expected %h", what, after, reset_value(address)));
+      end
+    end
+  endtask
+
+  // register requests met by a core reset of the minimum length and one cycle more. rst_n falls in steps
+  // of a third of a clk cycle from the rise of reg_req until after it has fallen, and the host holds
+  // reg_req 0 to 3 reg_clk cycles longer than usual after it sees reg_ack. Writes and reads alternate.
+  task automatic test_reset_request();
+    logic [7:0] addresses [5];
+    logic [7:0] address;
+    logic [31:0] earlier;
+    logic [31:0] written;
+    int steps;
+    bit write;
+    addresses[0] = ADDRESS_SWEEPS;
+    addresses[1] = ADDRESS_COEF_LEN;
+    addresses[2] = coefficient_address(7, 1);
+    addresses[3] = ADDRESS_BOUND_HI;
+    addresses[4] = ADDRESS_COMMAND;
+    request_early_base = early_acknowledges;
+
+    // SWEEPS written, with rst_n falling in the middle of a clk cycle about 12.3 ns later for five cycles
+    request_across_reset(1, ADDRESS_SWEEPS, 32'h0000_1da8, 32'h0000_302a, 1, 12.3 - 0.5 * clock_period_ns, 0.5, 5);
+
+    for (int length = 4; length <= 5; length++) begin
+      for (int hold = 0; hold <= 3; hold++) begin
+        steps = 3 * (29 + 9 * hold / 2);
+        for (int step = 0; step < steps; step++) begin
+          write = (step % 2) == 0;
+          address = addresses[(step / 2 + hold + length) % (write ? 5 : 4)];
+          if (address == ADDRESS_COEF_LEN) begin
+            earlier = 32'($urandom_range(8, 2));
+            written = 32'($urandom_range(16, 9));
+          end
+          else if (address == ADDRESS_COMMAND) begin
+            written = {random_word() >> 3, OP_LOAD};
+          end
+          else begin
+            earlier = random_word() | 32'h0000_0100;
+            written = random_word() | 32'h0000_0200;
+            earlier[9] = 1'b0;
+          end
+          request_across_reset(write, address, earlier, written, hold, (step / 3) * clock_period_ns,
+                               real'(2 * (step % 3) + 1) / 6.0, length);
+        end
+      end
+    end
+    print_request_counts();
   endtask
 
   // a register reset asserted at every reg_clk cycle across register requests; the core keeps its values
@@ -1493,6 +1688,7 @@ module spe_tb;
     case (test)
       "registers": watchdog_ns = 200_000.0;
       "reset_core", "reset_reg", "reset_both": watchdog_ns = 150_000.0;
+      "reset_request": watchdog_ns = 300_000.0;
       default: watchdog_ns = 60_000.0;
     endcase
     fork
@@ -1528,6 +1724,7 @@ module spe_tb;
       "reset_core": test_reset(0);
       "reset_reg": test_reset(1);
       "reset_both": test_reset(2);
+      "reset_request": test_reset_request();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

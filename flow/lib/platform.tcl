@@ -10,7 +10,7 @@ foreach flavour $vt_flavours {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-# slow SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT
+# slow SS 0.63 V 100 C, fast FF 0.77 V 0 C, typical TT
 set corner_code [dict create slow SS fast FF typical TT]
 
 proc cell_libraries {corner} {

@@ -38,6 +38,8 @@ module reg_block (
   logic [31:0] write_data_q;
   logic [31:0] read_data_q;
   logic        core_ack_seen;
+  logic        serving_stage1_q;
+  logic        serving_seen;
   logic        start;
   logic        take;
   logic        release_request;
@@ -49,6 +51,7 @@ module reg_block (
   logic        core_ack_q;
   logic [3:0]  settle_count_q;
   logic        settled;
+  logic        serving_q;
   logic        access;
   logic        write_access;
   logic        coef_address;
@@ -82,8 +85,23 @@ module reg_block (
   );
 
   assign start = ~request_q & ~ack_q & reg_req & ~core_ack_seen;
-  assign take = request_q & ~ack_q & core_ack_seen;
-  assign release_request = request_q & ack_q & ~reg_req;
+  // The core's serving state crosses back through two flops that the internal core reset
+  // clears at once. From the assertion of the core reset until the core serves again no
+  // acknowledge is taken and no request is released, so a request that the reset met is
+  // performed after it, even where its acknowledge had risen before.
+  always_ff @(posedge reg_clk or posedge reset) begin
+    if (reset) begin
+      serving_stage1_q <= 1'b0;
+      serving_seen <= 1'b0;
+    end
+    else begin
+      serving_stage1_q <= serving_q;
+      serving_seen <= serving_stage1_q;
+    end
+  end
+
+  assign take = request_q & ~ack_q & core_ack_seen & serving_seen;
+  assign release_request = request_q & ack_q & ~reg_req & serving_seen;
   assign finish = ~request_q & ack_q & ~core_ack_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -142,8 +160,8 @@ module reg_block (
   );
 
   // After a core reset the core waits 15 cycles before it serves a request, longer than
-  // two reg_clk periods, so that an acknowledge cut short by the reset has been taken or
-  // missed by the register side before the holding register changes again.
+  // two reg_clk periods, so that an acknowledge from before the reset has left the
+  // register side's synchronizer before the serving state crosses back.
   assign settled = &settle_count_q;
   assign access = request_seen & ~core_ack_q & settled;
   assign write_access = access & write_q;
@@ -151,9 +169,11 @@ module reg_block (
   always_ff @(posedge clk) begin
     if (reset) begin
       settle_count_q <= '0;
+      serving_q <= 1'b0;
       core_ack_q <= 1'b0;
     end
     else begin
+      serving_q <= settled;
       if (!settled) begin
         settle_count_q <= settle_count_q + 4'd1;
       end
