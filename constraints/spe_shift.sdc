@@ -4,10 +4,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The scan enable is not held at its port here. It is the one mode in which it
-# switches, so its paths into the scan enables of the core clock's flops and
-# clock gates are timed here, at the shift period, with the input budget of the
-# other core inputs below (the register clock's domain is held further down).
+# The scan enable is held at no pin here. It is the one mode in which it
+# switches, so its paths into every scan enable and clock-gate test enable are
+# timed here, at the shift period, with the budget of the other inputs of each
+# clock below.
 
 source constraints/spe_common.sdc
 
@@ -27,14 +27,23 @@ set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[
 set_input_delay {*}$register -max 4000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 
-# The scan enable's budget is against clk, so its paths into the register
-# clock's domain would cross between the clocks with a 4 ns input delay, which
-# no crossing bound of one core period can hold. The enable is therefore held
-# at the scan enables of that domain's flops and its two clock gates, all on
-# chain 8, and timed everywhere else.
-set register_domain [concat [all_registers -clock reg_clk] \
-  [get_cells {u_reg_block.u_request_gate.u_icg u_reg_block.u_read_data_gate.u_icg}]]
-set_case_analysis 1 [get_pins -of_objects $register_domain -filter "lib_pin_name == SE"]
+# scan enable against the register clock too
+set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+
+# loads of the scan enable port
+set scan_enable_input [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+
+# Cut the setup check of the scan enable's budget on clk into the register
+# clock's flops and gates. These paths cross the clocks with a 4 ns input
+# delay, which no crossing bound of one core period can hold, and the budget on
+# reg_clk above times the same change of the enable. Hold stays cut, as for
+# every crossing.
+set_false_path -setup -from [get_clocks clk] -through $scan_enable_input -to [get_clocks reg_clk]
+
+# Cut the setup check of the budget on reg_clk into the core clock's flops,
+# gates and tiles likewise, since the budget on clk times those.
+set_false_path -setup -from [get_clocks reg_clk] -through $scan_enable_input -to [get_clocks clk]
 
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
 set_output_delay {*}$register -max 4000 $register_outputs

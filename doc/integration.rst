@@ -442,10 +442,10 @@ setup and hold slack, with those of the project's constraints read in OpenROAD o
 tolerance is 0.1 ps, against delays written to 0.001 ps, and on the release layout the largest difference
 was 0.001 ps.
 
-The release's shift constraints hold ``scan_en`` high. The constraints after the release hold it at no pin
-in ``shift``. They time it against ``clk`` into the core domain and against ``reg_clk``, at the same
-budget, into the scan enables of the ``reg_clk`` domain's flops and the test enables of its two clock gates,
-and cut only its paths from the budget against ``clk`` into those pins. The kit's clock gates give the fall
+The shift constraints hold ``scan_en`` at no pin. They time it against ``clk`` into the core domain and
+against ``reg_clk``, at the same budget, into the scan enables of the ``reg_clk`` domain's flops and the
+test enables of its two clock gates, and cut only the setup check of each budget into the other clock's
+domain. The manifest lists every clock-gate enable that a hand-off SDC file holds at 1. The kit's clock gates give the fall
 of their clock arc a condition on the enables, and OpenSTA disables the gate's other arc where that
 condition holds, so where a file holds ``scan_en`` or a gate's enable high no rising edge passes the gate.
 The kit's SEQ libraries must therefore be read with that condition removed from the gates' ``GCLK`` arcs,

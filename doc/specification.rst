@@ -94,8 +94,9 @@ reset depends on their ratio (Pearlite-SPE Interface, section Resets at the port
 The functional mode is ``func``, with ``scan_en`` at 0. In the scan shift mode ``shift`` both clocks run at
 10 ns. Its constraints time ``scan_en`` against ``clk`` into every scan enable and clock-gate test enable of
 the core domain, and against ``reg_clk``, at the same budget, into the scan enables of the ``reg_clk``
-domain's flops and the test enables of its two clock gates. Only the paths from the budget against ``clk``
-into those pins are cut, because they cross between the clocks. Setup and hold are met at SS (0.63 V,
+domain's flops and the test enables of its two clock gates. The setup check of each budget into the other
+clock's domain is cut, because those paths cross between the clocks and the other clock's budget times
+the same pins. Setup and hold are met at SS (0.63 V,
 100 C) and hold also at FF (0.77 V, 0 C), with 5% OCV, a setup uncertainty of 33 ps and a hold uncertainty
 of 8 ps.
 

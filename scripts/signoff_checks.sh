@@ -17,7 +17,7 @@ mkdir -p "$out"
 rm -f "$out/summary.txt"
 
 all_checks="slvt outline floorplan channels bump-sources read-to-write four-state-final insertion-flat
-  scan-shift-final array-ring flat-timing clock-slew"
+  scan-shift-final array-ring flat-timing clock-slew scan-enable"
 selected=${*:-$all_checks}
 for name in $selected; do
   if [[ " $(echo $all_checks) " != *" $name "* ]]; then
@@ -243,6 +243,13 @@ for name in $selected; do
         "$lane_netlist" "$spe_netlist" "$flow/spe/final/spe_slow.spef" "$flow/spe/final/spe_fast.spef" \
         "$flow/lane/final/lane_slow.spef" "$flow/lane/final/lane_fast.spef" -- \
         scripts/flat_timing.sh "$out/flat_timing" "$lane_netlist" "$spe_netlist"
+      ;;
+    scan-enable)
+      check scan-enable spe '^SCAN ENABLE PASS$' '^(SS|FF) [a-z_]+: |^  ' \
+        "$spe_final" "$flow/spe/final/spe_slow.spef" "$flow/spe/final/spe_fast.spef" \
+        "$flow/lane/final/lane_slow.lib" "$flow/lane/final/lane_fast.lib" -- \
+        env BLOCK=spe OUT="$flow/spe" NUM_CORES="$threads" WORK="$out/scan_enable" \
+        openroad -threads "$threads" -no_init -exit scripts/check_scan_enable.tcl
       ;;
   esac
 done

@@ -107,6 +107,26 @@ sdc_case spe_func_delay awk '{ print }
   }'
 expect_failure spe_func_delay 'FAIL out_valid slack_max_(rise|fall)' sdc_readback spe_func_delay
 
+# A shift file that holds scan_en high, written from the project's constraints
+# with that one line added in a copy, must have its clock gates' test enables
+# listed at 1.
+held_enables() {
+  local folder=$bad/$1
+  env -C "$folder/project" LEVEL=spe MODE=shift CORNER=slow HANDOFF="$folder" \
+    DATABASE="$(realpath "$flow/spe/6_final.odb")" \
+    openroad -threads "$threads" -no_init -exit "$root/scripts/handoff/mode_sdc.tcl" > "$folder/sdc.log" 2>&1
+  local status=$?
+  cat "$folder/sdc.log"
+  ((status == 0)) && grep -q -x "mode_sdc: 0 clock gate enables at 1" "$folder/sdc.log"
+}
+top_case shift_scan_en_high
+mkdir -p "$bad/shift_scan_en_high/project"
+cp -r "$project/constraints" "$bad/shift_scan_en_high/project/"
+spoil "$project/constraints/spe_shift.sdc" "$bad/shift_scan_en_high/project/constraints/spe_shift.sdc" \
+  sed '$a set_case_analysis 1 [get_ports scan_en]'
+expect_failure shift_scan_en_high 'mode_sdc: [0-9]+ clock gate enables at 1: .*u_reg_block\.u_request_gate\.u_icg/SE' \
+  held_enables shift_scan_en_high
+
 # early port timing: no constraints at all, and none on out_valid
 early_arcs() {
   MODE=func CORNER=slow HANDOFF=$bad/$1 sta -threads "$threads" -no_init -exit scripts/handoff/early_arcs.tcl

@@ -61,15 +61,26 @@ done
 # The project's constraints put the port budgets against a register's clock
 # arrival through the sign-off installation's sdc.tcl, which integration does
 # not have, so each mode is written at each corner with that arrival as a number.
+# The clock gate enables that a file holds at 1 are kept for the manifest.
+held=()
 for level in lane spe; do
   for mode in func shift; do
     for corner in slow fast; do
       code=$([[ $corner == slow ]] && echo SS || echo FF)
-      written constraints/${level}_${mode}_$corner.sdc $level "SDC $mode" $code \
-        "constraints/${level}_$mode.sdc (scripts/handoff/mode_sdc.tcl)" "$out/logs/sdc_${level}_${mode}_$corner.log" \
-        "^mode_sdc: " env -C "$project" LEVEL=$level MODE=$mode CORNER=$corner HANDOFF="$out" \
+      file=constraints/${level}_${mode}_$corner.sdc
+      log=$out/logs/sdc_${level}_${mode}_$corner.log
+      written $file $level "SDC $mode" $code \
+        "constraints/${level}_$mode.sdc (scripts/handoff/mode_sdc.tcl)" "$log" \
+        "^mode_sdc: .*, [0-9]+ references$" env -C "$project" LEVEL=$level MODE=$mode CORNER=$corner HANDOFF="$out" \
         DATABASE="$(realpath "$flow/$level/6_final.odb")" \
         timeout 900 openroad -threads "$threads" -no_init -exit "$root/scripts/handoff/mode_sdc.tcl"
+      line=$(grep -E "^mode_sdc: [0-9]+ clock gate enables at 1" "$log") || {
+        echo "collect: no count of clock gate enables at 1 in $log"
+        exit 1
+      }
+      if [[ $line != "mode_sdc: 0 clock gate enables at 1" ]]; then
+        held+=("$file|${line#mode_sdc: }")
+      fi
     done
   done
 done
@@ -102,7 +113,7 @@ done
   done
   cat << 'EOF'
 
-SS is 0.63 V and 100 C, FF 0.77 V and 25 C. The kit has one set of extraction
+SS is 0.63 V and 100 C, FF 0.77 V and 0 C. The kit has one set of extraction
 rules, so the SS and FF parasitics of a level are the same.
 
 The Liberty views were written one corner a session from the final database and
@@ -128,13 +139,21 @@ corner's SPEF. The readback compares each file's port timing with that of the
 project's constraints.
 
 EOF
-  if grep -q -F 'set_case_analysis 1 [get_ports {scan_en}]' "$out"/constraints/*_shift_*.sdc; then
+  if ((${#held[@]})); then
+    echo "Some SDC files hold the enable of a clock gate at 1, as OpenSTA's constant"
+    echo "propagation finds it in the file's mode on the final database:"
+    for entry in "${held[@]}"; do
+      IFS='|' read -r file pins <<< "$entry"
+      echo "  $file, ${pins%%:*}:"
+      read -r -a names <<< "${pins#*: }"
+      printf '    %s\n' "${names[@]}"
+    done
     cat << 'EOF'
-The shift files hold scan_en high. The kit's clock gates give the fall of their
-clock arc a condition on the enables, and OpenSTA disables the gate's other
-arc where that condition holds, so with scan_en high no rising edge passes a
-gate. Read the kit's SEQ libraries with that condition removed from the
-gates' GCLK arcs, as sign-off and the readback do.
+The kit's clock gates give the fall of their clock arc a condition on the
+enables, and OpenSTA disables the gate's other arc where that condition holds,
+so no rising edge passes these gates and the flops behind them are unclocked.
+Read the kit's SEQ libraries with that condition removed from the gates' GCLK
+arcs, as sign-off and the readback do.
 
 EOF
   fi

@@ -14,6 +14,19 @@ read_final $::env(DATABASE) $folder $level $corner
 set clock_tree_built 1
 read_sdc [need constraints/${level}_$mode.sdc]
 
+# The kit's clock gates give the fall of their clock arc a condition on the
+# enables, and OpenSTA disables the gate's other arc where that condition holds,
+# so no rising edge passes a gate whose ENA or SE the mode holds at 1. Such pins
+# are found from the timer's constants and listed for the manifest.
+set held {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held [get_full_name $pin]
+    }
+  }
+}
+
 set target $folder/constraints/${level}_${mode}_$corner.sdc
 file mkdir [file dirname $target]
 write_sdc -no_timestamp $target.written
@@ -137,4 +150,5 @@ close $stream
 if {[regexp -- {-reference_pin|\msource\M} $written]} {
   error "mode_sdc: $target still has a reference pin or a source"
 }
+puts "mode_sdc: [llength $held] clock gate enables at 1[expr {[llength $held] ? ": [join [lsort $held]]" : ""}]"
 puts "mode_sdc: $target, [dict size $references] references"

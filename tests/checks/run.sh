@@ -126,5 +126,25 @@ cp "$lane_final/../6_final.clock_slew.rpt" "$bad/slew_count/lane/6_final.clock_s
 expect_failure clock_slew_count 'FAIL +clock-slew +lane +lane: the report counts 3 pins over 60 ps at SS, its pin list 0' \
   env FLOW_OUT="$bad/slew_count" CHECKS_OUT="$bad/signoff_checks_slew_count" PENDING=/dev/null scripts/signoff_checks.sh clock-slew
 
+# scan enable: the top's shift constraints with the register clock's scan
+# enables held at 1 in place of their budget on reg_clk and the two setup cuts,
+# and with the two cuts on every path between the clocks
+grep -v -e '-add_delay \[get_ports scan_en\]' -e 'scan_enable_input' constraints/spe_shift.sdc > "$bad/spe_shift_held.sdc"
+removed=$(($(wc -l < constraints/spe_shift.sdc) - $(wc -l < "$bad/spe_shift_held.sdc")))
+((removed == 5)) || { echo "scan_enable_held: the edit matched $removed lines, not 5"; exit 1; }
+cat >> "$bad/spe_shift_held.sdc" << 'EOF'
+set register_domain [concat [all_registers -clock reg_clk] \
+  [get_cells {u_reg_block.u_request_gate.u_icg u_reg_block.u_read_data_gate.u_icg}]]
+set_case_analysis 1 [get_pins -of_objects $register_domain -filter "lib_pin_name == SE"]
+EOF
+sed 's/ -through $scan_enable_input / /' constraints/spe_shift.sdc > "$bad/spe_shift_blanket.sdc"
+cmp -s constraints/spe_shift.sdc "$bad/spe_shift_blanket.sdc" && { echo "scan_enable_blanket: the edit matched nothing"; exit 1; }
+threads=${THREADS:-4}
+scan_enable=(env BLOCK=spe OUT="$top_final" NUM_CORES="$threads" openroad -threads "$threads" -no_init -exit scripts/check_scan_enable.tcl)
+expect_failure scan_enable_held '^SS reg_clk: 81 scan enable pins .*; setup 0 timed; hold 0 timed$' \
+  env WORK="$bad/scan_enable_held" SDC="$bad/spe_shift_held.sdc" "${scan_enable[@]}"
+expect_failure scan_enable_blanket '^  false path [0-9]+ \(spe_shift_blanket\.sdc\) cuts setup paths that do not start at the scan enable$' \
+  env WORK="$bad/scan_enable_blanket" SDC="$bad/spe_shift_blanket.sdc" "${scan_enable[@]}"
+
 echo "$survivors checks did not fail on their bad input"
 exit $((survivors > 0))
