@@ -14,6 +14,11 @@ sources[halo_buffer]="$rtl/common/clock_gate.sv $rtl/spe/halo_ram.sv $rtl/spe/ha
 sources[result_queue]="$rtl/common/clock_gate.sv $rtl/spe/result_queue.sv"
 sources[reg_block]="$rtl/common/clock_gate.sv $rtl/common/synchronizer.sv $rtl/spe/reg_block.sv"
 
+# The core reset clears the block's two serving-state flops of the reg_clk
+# domain asynchronously and its other registers synchronously, on purpose.
+declare -A waivers
+waivers[reg_block]="-Wno-SYNCASYNCNET"
+
 declare -A seeds
 seeds[halo_buffer]="1 2 3 4"
 seeds[result_queue]="1 2 3 4"
@@ -39,7 +44,7 @@ for bench in "${benches[@]}"; do
     continue
   fi
   mkdir -p "$out"
-  verilator --lint-only -Wall --top-module $bench $here/ICGx1_ASAP7_75t_L.sv ${sources[$bench]} > "$out/lint.log" 2>&1 || {
+  verilator --lint-only -Wall ${waivers[$bench]:-} --top-module $bench $here/ICGx1_ASAP7_75t_L.sv ${sources[$bench]} > "$out/lint.log" 2>&1 || {
       echo "FAIL $bench: lint, see $out/lint.log"
       status=1
       continue
