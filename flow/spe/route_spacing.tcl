@@ -1,18 +1,22 @@
 source flow/lib/setup.tcl
 
 # The router keeps no end-of-line or corner spacing against the shapes of
-# special nets, so the local routing, which holds every other net as such
-# shapes, can leave misses beside held wires (6 in run spe_second). The first
-# round checks the nets of all three local routings, later rounds the nets that
-# the round before routed, and the nets of every marker are routed again
-# together, for at most six rounds. In run spe_spacing each
-# round after the first found one new marker beside a held net that the round
-# before had routed again.
-set routed 5_7_local.odb
+# special nets, so the local routings, which hold every other net as such
+# shapes, leave misses beside held wires: in run register_reset the nets of the
+# three local routings had 500 markers that both checks of the die reported,
+# and routing the nets of those markers again, with the rest held, ended with 6
+# that the router could not clear after a quarter of an hour. Every wire
+# therefore stays, every routed net without guides gets guides from its own
+# wire, and one detailed routing of the whole database, whose first passes
+# route only nets without wires and whose later passes mend the markers against
+# any net, clears them (route_whole.tcl). The rounds below then check every net
+# with guides, all of them after that routing.
+exec env openroad -threads $threads -no_init -exit flow/spe/route_whole.tcl > $out/5_8_whole.odb.log 2>@1
+
+set routed 5_8_whole.odb
 set round 1
 while 1 {
-  set lists [expr {$round == 1 ? [list "CHECK_LISTS=5_3_local.routed 5_4_local.routed 5_7_local.routed"] : {}}]
-  exec env ROUTED=$routed ROUND=$round {*}$lists openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl \
+  exec env ROUTED=$routed ROUND=$round openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl \
     > $out/5_8_round$round.check.log 2>@1
   set stream [open $out/5_8_round$round.markers]
   set markers [string trim [read $stream]]
