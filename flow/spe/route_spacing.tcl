@@ -2,35 +2,19 @@ source flow/lib/setup.tcl
 
 # The router keeps no end-of-line or corner spacing against the shapes of
 # special nets, so the local routings, which hold every other net as such
-# shapes, leave misses beside held wires: in run register_reset the nets of the
-# three local routings had 500 markers that both checks of the die reported,
-# and routing the nets of those markers again, with the rest held, ended with 6
-# that the router could not clear after a quarter of an hour. Every wire
-# therefore stays, every routed net without guides gets guides from its own
-# wire, and one detailed routing of the whole database, whose first passes
-# route only nets without wires and whose later passes mend the markers against
-# any net, clears them (route_whole.tcl). The rounds below then check every net
-# with guides, all of them after that routing.
-exec env openroad -threads $threads -no_init -exit flow/spe/route_whole.tcl > $out/5_8_whole.odb.log 2>@1
-
-set routed 5_8_whole.odb
-set round 1
-while 1 {
-  exec env ROUTED=$routed ROUND=$round openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl \
-    > $out/5_8_round$round.check.log 2>@1
-  set stream [open $out/5_8_round$round.markers]
-  set markers [string trim [read $stream]]
-  close $stream
-  utl::info FLW 204 "round $round: $markers markers beside the nets of $routed"
-  if {$markers == 0 || $round > 6} {
-    break
-  }
-  exec env LOCAL_IN=5_8_open$round.odb LOCAL_OUT=5_8_round$round openroad -threads $threads -no_init -exit \
-    flow/spe/route_local.tcl > $out/5_8_round$round.odb.log 2>@1
-  set routed 5_8_round$round.odb
-  incr round
-}
+# shapes, leave misses beside held wires. In run register_reset the nets of the
+# three local routings had 500 markers that both checks of the die reported. A
+# round that routed the 619 nets of those markers again with every other net
+# held was stuck at 6 violations after 20 minutes, and a detailed routing of
+# the whole database with its wires kept stopped at once on a flop's D pin
+# without an access point (DRT-1231), in four trials. The markers are therefore
+# counted here and left, and the stage passes the last local routing on.
+exec env ROUTED=5_7_local.odb ROUND=1 "CHECK_LISTS=5_3_local.routed 5_4_local.routed 5_7_local.routed" \
+  openroad -threads $threads -no_init -exit flow/spe/spacing_check.tcl > $out/5_8_round1.check.log 2>@1
+set stream [open $out/5_8_round1.markers]
+set markers [string trim [read $stream]]
+close $stream
 if {$markers > 0} {
-  utl::warn FLW 205 "$markers spacing markers left after six rounds"
+  utl::warn FLW 205 "$markers spacing markers beside the nets of the local routings"
 }
-file copy -force $out/$routed $out/5_8_spacing.odb
+file copy -force $out/5_7_local.odb $out/5_8_spacing.odb
