@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run was made with ``make``, the lane's placement at four threads (``NUM_CORES=4``), its routing and
-all of the top's stages from ``spe_placement`` on at eight. Timing is setup at the slow corner (SS, 0.63 V,
+all of the top's stages from ``spe_placement`` on at eight, and the top's stages at twelve from
+``register_reset`` on. Timing is setup at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner, in the functional mode, with scan flops and clock gates in, 5% OCV, 33
 ps of setup and 8 ps of hold uncertainty. Placed runs have ideal clocks and wires estimated from the
 placement, and routed runs a built tree and extracted parasitics. Up to ``placement_3`` the top is timed
@@ -521,6 +522,34 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 507 (spacing check)
      -
+   * - ``register_reset``
+     - lane
+     - layout rebuilt, equal to release 1.0's; SIGNOFF PASS, 28 passed, 3.29 mW
+     - +39.8
+     -
+     - +10.4
+     -
+     - 0 (router), 0 (DRC), 0 (routing check)
+     - 2,822.3
+   * - ``register_reset``
+     - spe
+     - global route, register port repair
+     - +28.4
+     - 0
+     - +14.9
+     - 0
+     -
+     -
+   * - ``register_reset``
+     - spe
+     - final layout, SIGNOFF FAIL (slack, electrical, drc, gatesim; routing, constrained, exceptions open);
+       81.1 mW (*estimate*)
+     - -2.8
+     - -6.3
+     - +10.5
+     -
+     - 0 (router), about 500 (routing check), 321 (DRC)
+     - 8,271.2
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

@@ -13,16 +13,16 @@ lane,synth_cells,20418
 lane,timed_endpoints,10218
 lane,wire_length_um,73900
 spe,bench_sweep_cycles,277
-spe,cell_area_um2,8172.78
+spe,cell_area_um2,8271.19
 spe,core_area_um2,82347.9
 spe,die_area_um2,84193.7
-spe,excepted_endpoints,5188
-spe,exceptions,8
-spe,hold_slack_ns,0.010175
+spe,excepted_endpoints,27626
+spe,exceptions,9
+spe,hold_slack_ns,0.010505
 spe,max_delays_ns,1.111
 spe,period_ns,1.111
-spe,power_mw,131.76
-spe,setup_slack_ns,0.014083
-spe,synth_cells,37588
-spe,timed_endpoints,53996
-spe,wire_length_um,962223
+spe,power_mw,81.1483
+spe,setup_slack_ns,-0.002843
+spe,synth_cells,37768
+spe,timed_endpoints,65229
+spe,wire_length_um,969950

@@ -162,11 +162,25 @@ proc source_port {net} {
   }
   return ""
 }
+# The two flops that carry the core's serving state into reg_clk are cleared
+# asynchronously by the core reset, and the kit has no scan flop with an
+# asynchronous clear, so they stay off the chains; every other flop must scan.
+set unscanned {u_reg_block.serving_stage1_q$_DFF_PN0_ u_reg_block.serving_seen$_DFF_PN0_}
 set flops [scan_flops]
+set found_unscanned 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-    fail "scan: [$inst getName] is a [[$inst getMaster] getName], not a scan flop"
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFF} $master]} {
+    continue
   }
+  if {[$inst getName] in $unscanned && [regexp {^DFFASRHQN} $master]} {
+    incr found_unscanned
+    continue
+  }
+  fail "scan: [$inst getName] is a $master, not a scan flop"
+}
+if {$design eq "spe" && $found_unscanned != [llength $unscanned]} {
+  fail "scan: $found_unscanned of the [llength $unscanned] serving-state flops found"
 }
 foreach inst $flops {
   if {[source_port [[$inst findITerm SE] getNet]] ne $scan_enable} {

@@ -29,15 +29,20 @@ at commit 0f342eb, whose layout inputs equal ef5a17f's; at 0f342eb the top's sig
 layout is the same, file for file, as that of the working run `spe_spacing`. Figures marked *estimate* rest
 on the SRAMs' typical-only views.
 
-**Main beyond release 1.0 (release 1.1 in progress, not signed off).** Main holds the power recovery and the
-release findings that follow it, built once in a working build (run `spe_power`, `runs/spe_power.rst`) and
-not yet in a clean release run. The breakdown of release 1.0's power (run `power_breakdown`) found most of it
-in clock power in cycles without work, and the top's RTL now clocks the SRAMs, the feeder and the write
-register only when they take data and holds the lanes outside sweeps. The lane, whose RTL and layout are
-unchanged, signs off at 3.29 mW with the new top (was 6.29), and sign-off's power check on the top's
-routed database reads 82.9 mW for the element (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW).
-The top's routed repairs now route only the nets they change. The table below still gives release 1.0's figures; `runs/spe_power.rst` gives the new
-build's and what of it was run.
+**Main after release 1.0: not signed off.** Main holds the power recovery that followed release 1.0
+(run `spe_power`), the register port's repair for a core reset, the shift mode's timing of `scan_en` into
+the register clock's domain, and the documents' answers to eight open questions of the specification. One
+build from an empty folder in the working checkout (run `register_reset`, `runs/register_reset.rst`,
+layout stages of commit bff382e) gave:
+- lane: SIGNOFF PASS, 28 passed, its layout and figures equal to release 1.0's (3.29 mW with the new top);
+- spe: SIGNOFF FAIL, 22 passed; failed: slack (setup -2.8 ps at SS on 4 endpoints), electrical (7 slew
+  pins over 320 ps), drc and, under a pending row, routing (about 500 spacing markers that the routed
+  repairs' local routings left), and gatesim (one draw on the synthesized netlist); open under 'tool:'
+  rows: constrained and exceptions (the shift mode's two setup cuts on `scan_en`). Hold +10.5 ps at FF,
+  power 81.1 mW (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW), LVS, IR drop, clocks,
+  crossings, equivalence, bench, coverage and mutants pass.
+
+The table below gives release 1.0's figures; `runs/register_reset.rst` gives main's.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
@@ -74,7 +79,9 @@ the plan, and the clock tree's delay buffers and the hold and repair buffers com
 RTL freeze: release 1.0 was built from the RTL frozen at commit 6b9db4d. No pass through layout and
 sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`) called for an RTL change.
 After the release the top's RTL changed for power at commit 24ff612, each change on a line of the power
-report (`runs/power_breakdown.rst`); the lane's RTL is unchanged.
+report (`runs/power_breakdown.rst`), and the register block changed at commit 27dbebd for the repair of a
+request that a core reset meets (bench run `reset_request`: 853 requests pass, and the unmended block fails
+826 times); the lane's RTL is unchanged.
 
 Closed: release 1.0 (commit ef5a17f, run `release_1.0`): both levels built from a clean checkout and
 signed off, SIGNOFF PASS at both levels in `make signoff` and with `signoff run --release`; the own checks,
@@ -88,27 +95,32 @@ flush of both levels' final netlists; the four-state reset, SLVT, outline, chann
 and read-to-write checks on the final results; the views against flat timing and the cell budget on the
 same layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `signoff/pending` is empty.
 
-Open, with no row in `signoff/pending`, since no limit is missed:
-- The tiles' views read within 14.3 ps (setup) and 17.5 ps (hold) of flat timing at SS, against an aim of
-  about 10 ps, which holds at FF only (`runs/result_flat.rst`). Flat timing, which the own checks run on
-  every release, meets setup and hold on those paths.
-- The top's DRC check draws 174 of the die's 868 windows; the others have not been checked.
-- The SRAMs have typical views only, so the top's timing and power are estimates.
-- A clean `make signoff` of release 1.0 took about six and a half hours of run time at eight threads to
-  build both levels, most of it in the top's detailed routing and the two routed repairs that route every
-  net again, and about an hour more for both sign-off runs and the own checks (`runs/release_1.0.rst`).
-  On main the repairs route only their changed nets (38 and 23 minutes in `spe_power`, against 1 h 48 min
-  and 2 h 4 min), but their 1,302 locally routed nets left 507 spacing markers beside held wires in the
-  first spacing round, which the rounds had not cleared when the build was stopped.
+Open on main, each with a row in `signoff/pending` (run `register_reset`):
+- The top's routed repairs route only the nets they change, with every other net held as special shapes,
+  and the router keeps no end-of-line or corner rule against those: about 500 spacing markers remain
+  (routing and DRC). Routing the markers' nets again with the rest held stalled at 6 violations, and a
+  detailed routing of the whole database stopped on a pin without an access point (DRT-1231).
+- Setup misses by 2.8 ps at SS from `out_ready` into the result queue's tail gate enables, and 7 pins miss
+  the 320 ps slew limit (two wire buffers and five clock-gate SE pins on the scan enable's net).
+- Sign-off does not accept the shift mode's setup cuts on `scan_en` between the clocks ('tool:' rows; its
+  crossing rule asks for a bound that the locked 1.111 ns cannot give a 4 ns budget). The own check
+  `scan-enable` stands in.
+- The random run `phases` fails at one draw on the synthesized netlist (seed 1); RTL, final netlist and the
+  other draws pass. Not diagnosed.
+- The SRAMs' clock pins, behind the clock gates that the power recovery added, see up to 91.9 ps of clock
+  slew at SS in the flow's final report (limit 60 ps at sign-off's TT, which passes); the own check
+  `clock-slew` judges SS.
 
-Open for release 1.1 (main after release 1.0):
-- The power build `spe_power` reached the spacing rounds. Its GDS, views, the top's sign-off, the own
-  checks, `make result-random` and `make handoff` have not run on it, and no release run of main has been
-  made. Release 1.0 at commit ef5a17f stays the signed-off state and is still buildable.
-- The element's power on that build's routed database is 82.9 mW by sign-off's power check (*estimate*),
-  within the target of 118.6 mW.
-- The hand-off's per-corner SDC files and early port timing, and the clock slew check over every pin of
-  both trees, have been run on release 1.0's layout only.
+Open without a row:
+- The two serving-state flops of the register port are cleared asynchronously by the core reset, and the
+  kit has no scan flop with an asynchronous clear, so they are the design's only flops off the scan chains
+  (the floorplan check allows exactly these two).
+- The tiles' views against flat timing were last measured on release 1.0 (within 14.3 ps setup and 17.5 ps
+  hold at SS against an aim of about 10 ps, `runs/result_flat.rst`).
+- The top's DRC check draws a part of the die's windows only; the SRAMs have typical views only, so the
+  top's timing and power are estimates.
+- No release run of main has been made; release 1.0 at commit ef5a17f stays the signed-off state and is
+  still buildable.
 
 ## Building and testing
 
@@ -123,7 +135,7 @@ Yosys with its built-in slang reader, Verilator, Icarus Verilog, KLayout, the OR
 | `make lane-final` | the lane's clock tree, routing, GDS and hand-off views |
 | `make lane-signoff` | `signoff run signoff/lane.toml` on the routed lane |
 | `make spe-cts`, `spe-route`, `spe-final`, `spe-signoff` | the top's clock tree, routing, GDS, hand-off views and `signoff run signoff/spe.toml` (after the lane's) |
-| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at both levels, the own checks on the final results (`scripts/signoff_checks.sh`: flat timing, flat insertion and skew, scan flush, four-state reset, SLVT, outline, channels, floorplan, bump sources, read-to-write depth, clock slew at SS) and each own check on its bad input (`tests/checks/run.sh`); it exits non-zero on any miss that `signoff/pending` does not list |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at both levels, the own checks on the final results (`scripts/signoff_checks.sh`: flat timing, flat insertion and skew, scan flush, four-state reset, SLVT, outline, channels, floorplan, bump sources, read-to-write depth, clock slew at SS, the shift mode's scan enable timing) and each own check on its bad input (`tests/checks/run.sh`); it exits non-zero on any miss that `signoff/pending` does not list |
 | `make result-random` | the random run at seeds 1 to 4 on the RTL and on both levels' final netlists (`LANE_NETLIST`, `SPE_NETLIST`), printing each run's link and output-port beat counts, the points compared and the first mismatch; it fails on any mismatch, miscount, missing count line, simulator error or time-out |
 | `make handoff` | both levels' GDS, LEF, netlists, Liberty and SPEF at SS and FF, a self-contained SDC file for each mode and corner, and the top's early port timing (`early_arcs/`) in `build/handoff/` with `manifest.txt` and `SHA256SUMS`, each LEF, Liberty and SDC read back once (`readback/summary.txt`); `make handoff-bad-inputs` then runs each readback on a spoiled view |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` from fixed seeds |
