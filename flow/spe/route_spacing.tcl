@@ -17,4 +17,6 @@ close $stream
 if {$markers > 0} {
   utl::warn FLW 205 "$markers spacing markers beside the nets of the local routings"
 }
+# a copy keeps its source's date, which make would take for an old result
 file copy -force $out/5_7_local.odb $out/5_8_spacing.odb
+file mtime $out/5_8_spacing.odb [clock seconds]
