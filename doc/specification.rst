@@ -784,8 +784,9 @@ the points from the top's database.
 Scan and clock gating
 =====================
 
-Every flop is a scan flop (``SDFH``). The flow replaces each ``DFFHQN`` with an ``SDFH`` after the floorplan
-and stitches the chains by location after global placement. The chains invert. Clock gates are ``ICG``
+Every flop is a scan flop (``SDFH``) except the register block's two serving-state flops, which the internal
+core reset clears asynchronously and for which the kit has no scan flop. The flow replaces each ``DFFHQN`` with
+an ``SDFH`` after the floorplan and stitches the chains by location after global placement. The chains invert. Clock gates are ``ICG``
 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The pipeline's stage registers
 are clocked through gates enabled by ``advance`` and the valid bit of their input (Stage enables), each
 SRAM through a gate enabled by its ``ce_in`` (Memories), and the wide registers with enables (halo

@@ -172,7 +172,26 @@ run wrote its figures to ``runs/signoff.csv``. The DRC misses are the routing ch
 The other results on the same build: ``make result-random`` passed 8 of 8 runs (RTL and both final
 netlists, seeds 1 to 4). The project's own checks and ``make handoff`` are given below as they ended.
 
-OWNCHECKS
+The project's own checks (``scripts/signoff_checks.sh`` on the same build; the floorplan check again
+after its scan rule allowed the two serving-state flops, and read-to-write after the top's sign-off)::
+
+    PASS  slvt              both  top and eight lanes: 25191 SLVT of 230990 cells, 10.9%, within the limit of 28%
+    PASS  floorplan         spe   starting utilization 24.0%; outline 273.3 x 308.1 um, aspect 1.13; ...
+    PASS  insertion-flat    spe   slow clk: insertion 475.2 to 547.2 ps, mean 512.8 (limit 595), skew 72.0 ps (limit 100) over 26421 sinks
+    PASS  scan-shift-final  spe   9 of 9 chains intact; chains hold 26488 flops, the netlist 26488
+    PASS  read-to-write     spe   depth 21 cycles (bound 24) held in all 11 bench runs of spe sign-off
+    PASS  scan-enable       spe   SS clk: 11148 scan enable pins (10353 flops, 787 clock gates, 8 tiles); setup 11148 timed, worst +660.1 ps;
+                                  hold 11148 timed, worst +135.8 ps; SS reg_clk: 81 scan enable pins (79 flops, 2 clock gates);
+                                  setup 81 timed, worst +4818.0 ps; hold 81 timed, worst +598.3 ps; ...
+    OPEN  flat-timing       spe   func/slow: setup: worst -3.7 ps, 5 failing endpoints; hold: worst 30.4 ps ...
+    OPEN  clock-slew        spe   spe: 7 of 19994 clock pins over 60 ps at SS, worst 91.9 ps at u_plane1_hi.u_ram/clk
+
+The outline, channel, bump-source, four-state, lane scan-shift, array-ring and lane clock-slew checks
+passed as well. The scan enable's timing into the register clock's domain, which sign-off's crossing rule
+does not accept (the 'tool:' rows), meets setup by 4.8 ns and hold by 598 ps at SS. ``make handoff``
+read every view back (``HANDOFF READBACK PASS``); no hand-off SDC file holds a clock-gate enable at 1, and
+``make handoff-bad-inputs`` saw every readback fail on its bad input, the new case that holds ``scan_en``
+at 1 in shift among them (789 gate enables listed).
 
 What failed or went unchecked
 -----------------------------

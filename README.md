@@ -36,11 +36,15 @@ build from an empty folder in the working checkout (run `register_reset`, `runs/
 layout stages of commit bff382e) gave:
 - lane: SIGNOFF PASS, 28 passed, its layout and figures equal to release 1.0's (3.29 mW with the new top);
 - spe: SIGNOFF FAIL, 22 passed; failed: slack (setup -2.8 ps at SS on 4 endpoints), electrical (7 slew
-  pins over 320 ps), drc and, under a pending row, routing (about 500 spacing markers that the routed
-  repairs' local routings left), and gatesim (one draw on the synthesized netlist); open under 'tool:'
-  rows: constrained and exceptions (the shift mode's two setup cuts on `scan_en`). Hold +10.5 ps at FF,
+  pins over 320 ps), drc and routing (about 500 spacing markers that the routed repairs' local routings
+  left), and gatesim (one draw on the synthesized netlist); open under 'tool:' rows: constrained and
+  exceptions (the shift mode's two setup cuts on `scan_en`). Each miss has a row in `signoff/pending`
+  now, written after the run apart from the routing and tool rows. Hold +10.5 ps at FF,
   power 81.1 mW (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW), LVS, IR drop, clocks,
   crossings, equivalence, bench, coverage and mutants pass.
+- own checks on the same build: 16 pass, flat timing (-3.7 ps setup at SS on the same paths) and the top's
+  clock slew at SS (91.9 ps at an SRAM's clock pin) open under rows; `make result-random` 8 of 8 and
+  `make handoff` (`HANDOFF READBACK PASS`) pass.
 
 The table below gives release 1.0's figures; `runs/register_reset.rst` gives main's.
 
