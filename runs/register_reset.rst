@@ -191,7 +191,10 @@ passed as well. The scan enable's timing into the register clock's domain, which
 does not accept (the 'tool:' rows), meets setup by 4.8 ns and hold by 598 ps at SS. ``make handoff``
 read every view back (``HANDOFF READBACK PASS``); no hand-off SDC file holds a clock-gate enable at 1, and
 ``make handoff-bad-inputs`` saw every readback fail on its bad input, the new case that holds ``scan_en``
-at 1 in shift among them (789 gate enables listed).
+at 1 in shift among them (789 gate enables listed). ``tests/checks/run.sh`` saw every own check fail on its
+bad input on this build (``0 checks did not fail on their bad input``), the scan enable check's two among
+them: with the earlier case analysis, ``SS reg_clk: 81 scan enable pins (79 flops, 2 clock gates); setup 0
+timed; hold 0 timed``. ``.ci/run`` in a clean clone with an empty HOME passed 9 of 9 at commit 3fd802a.
 
 What failed or went unchecked
 -----------------------------

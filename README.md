@@ -44,7 +44,8 @@ layout stages of commit bff382e) gave:
   crossings, equivalence, bench, coverage and mutants pass.
 - own checks on the same build: 16 pass, flat timing (-3.7 ps setup at SS on the same paths) and the top's
   clock slew at SS (91.9 ps at an SRAM's clock pin) open under rows; `make result-random` 8 of 8 and
-  `make handoff` (`HANDOFF READBACK PASS`) pass.
+  `make handoff` (`HANDOFF READBACK PASS`) pass, and every own check and hand-off readback failed on its
+  bad input. `.ci/run` passed 9 of 9 at commit 3fd802a.
 
 The table below gives release 1.0's figures; `runs/register_reset.rst` gives main's.
 
