@@ -1163,6 +1163,9 @@ module spe_tb;
       discard_end[link] = stream_end(link);
     end
     step_run(2, epoch);
+
+    // no gaps from here, because a slow link's draw can offer fewer than 131 beats in the wait
+    all_links_gaps(0, 0);
     repeat (400) @(posedge clk);
     @(negedge clk);
     for (int link = 0; link < LINKS; link++) begin
@@ -1170,6 +1173,7 @@ module spe_tb;
         fail($sformatf("idle halo_%s took %0d beats, expected %0d", link_name(link), WORDS - link_waiting(link), HALO_BEATS));
       end
     end
+    random_links_gaps();
     step_discard(discard_end, epoch);
     check_nothing_pending();
 
