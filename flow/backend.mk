@@ -23,9 +23,10 @@ endef
 # its own flow/LEVEL/route_eco.tcl and route_eco_second.tcl repair the routed
 # database in two rounds, each followed by route_local.tcl, which routes only
 # the nets that the repair changed, route_vt.tcl swaps threshold voltages,
-# route_eco_local.tcl and route_local.tcl repair once more in the same way, and
-# route_spacing.tcl counts the spacing markers beside the nets of the three
-# local routings, before the finish
+# route_eco_local.tcl and route_local.tcl repair once more in the same way,
+# route_eco_whole.tcl repairs a last time and unroutes every net,
+# route_whole.tcl routes the whole design again and route_vt.tcl swaps
+# threshold voltages on that routing, before the finish
 define backend
 $(call backend_stage,$(1),5_1_grt.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl),4_cts.odb,$(2) \
   $(if $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl))
@@ -38,9 +39,10 @@ $(call backend_stage,$(1),5_4_local.odb,flow/$(1)/route_local.tcl,5_4_eco.odb,$(
 $(call backend_stage,$(1),5_5_vt.odb,flow/$(1)/route_vt.tcl,5_4_local.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_6_eco.odb,flow/$(1)/route_eco_local.tcl,5_5_vt.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
 $(call backend_stage,$(1),5_7_local.odb,flow/$(1)/route_local.tcl,5_6_eco.odb,$(2) flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),5_8_spacing.odb,flow/$(1)/route_spacing.tcl,5_7_local.odb,$(2) flow/$(1)/spacing_check.tcl \
-  flow/$(1)/routed_repair.tcl)
-$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_8_spacing.odb,$(2),ROUTED=5_8_spacing.odb),
+$(call backend_stage,$(1),5_8_eco.odb,flow/$(1)/route_eco_whole.tcl,5_7_local.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl)
+$(call backend_stage,$(1),5_8_route.odb,flow/$(1)/route_whole.tcl,5_8_eco.odb,$(2))
+$(call backend_stage,$(1),5_9_vt.odb,flow/$(1)/route_vt.tcl,5_8_route.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl,VT_IN=5_8_route.odb VT_OUT=5_9_vt)
+$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_9_vt.odb,$(2),ROUTED=5_9_vt.odb),
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2)))
 $(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2))
 

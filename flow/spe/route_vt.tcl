@@ -1,16 +1,23 @@
 source flow/lib/setup.tcl
 source flow/spe/routed_repair.tcl
 
-read_database $out/5_4_local.odb
+# the same swaps once more on the whole routing at the end
+set input 5_4_local.odb
+set stage 5_5_vt
+if {[info exists ::env(VT_IN)]} {
+  set input $::env(VT_IN)
+  set stage $::env(VT_OUT)
+}
+read_database $out/$input
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-read_extracted_apart 5_4_local.odb 5_5_vt
+read_extracted_apart $input $stage
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $out/5_5_vt.before.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/$stage.before.rpt
 
 # The last misses are mended by a faster threshold voltage of the same cell,
 # whose layout differs only in its implant, so no wire is routed again. A swap
@@ -63,7 +70,7 @@ proc swap_faster {cell} {
 }
 
 # slew: the driver of each pin over its limit
-set stream [open $out/5_5_vt.before.rpt]
+set stream [open $out/$stage.before.rpt]
 set slew_swaps 0
 foreach line [split [read $stream] "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
@@ -111,6 +118,17 @@ while {$setup_swaps < 200} {
     }
     set previous $arrival
   }
+  # A clock gate's enable can end a path on which every cell is fast already.
+  # The gate itself then goes faster, which moves its clock a few picoseconds
+  # earlier, as on the paths from out_ready in run register_reset.
+  if {$best eq ""} {
+    set endpoint [get_cells -of_objects [get_property [lindex [get_property $path points] end] pin]]
+    set inst [sta::sta_to_db_inst $endpoint]
+    if {[string match ICG* [[$inst getMaster] getName]] && [faster_master $inst] ne ""
+        && ![dict exists $swapped [$inst getName]]} {
+      set best $endpoint
+    }
+  }
   if {$best eq "" || ![swap_faster $best]} {
     break
   }
@@ -147,4 +165,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $out/5_5_vt.odb
+write_db $out/$stage.odb
