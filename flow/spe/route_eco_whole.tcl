@@ -70,31 +70,6 @@ close $stream
 lassign [buffer_tile_inputs $slew_pins tile_input_whole] slew_buffers channel_buffers
 utl::info FLW 211 "[expr {[llength $slew_pins] / 2}] tile inputs over the views' transition, $slew_buffers buffers, $channel_buffers of them where the column channel meets a row channel"
 
-# Nets over the slew limit are routed globally again. In run register_reset
-# the repair's estimate saw no miss on the nets of two wire buffers that a
-# local routing had laid almost all on M3 and M4 (230 um of wire to pins up to
-# 120 um away, 392 ps at place17020/A from a BUFx16f), and only a new global
-# route gives them other layers.
-set stream [open $out/5_8_eco.before.rpt]
-set slew_nets {}
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
-  }
-  if {$pin eq ""} {
-    utl::error FLW 215 "no pin $name of the slew report"
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {$net ni $slew_nets} {
-    lappend slew_nets $net
-  }
-}
-close $stream
-
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -setup_margin 20 -hold_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
@@ -102,18 +77,74 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# the driver's pin joins its net again, which marks the net for the global router
-set rerouted 0
-foreach net $slew_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$driver getNet] ne $net} {
+# Long nets near the slew limit
+# The repair's estimate saw no miss on the nets of two wire buffers that run
+# almost all on M3 and M4, and after a whole routing a BUFx16f drove 411 ps
+# into place17020/A, about 100 um away (trial of run whole_route). Loads over
+# 80% of the kit's 320 ps, at least 40 um from their driver, move to a buffer
+# halfway between the driver and their centroid.
+set split_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set split_slew 256
+set split_distance [expr {40 * $dbu}]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  $driver disconnect
-  $driver connect $net
-  incr rerouted
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $split_distance} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    }
+    if {$pin eq ""} {
+      utl::error FLW 215 "no pin $name in the timer"
+    }
+    if {[get_property $pin slew_max] > $split_slew} {
+      lappend far $iterm $x $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach {iterm x y} $far {
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $far] / 3}]
+  set x [expr {($driver_x + $sum_x / $count) / 2}]
+  set y [expr {($driver_y + $sum_y / $count) / 2}]
+  set name slew_split_$splits
+  set inst [odb::dbInst_create $block $split_buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach {iterm x_load y_load} $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation [expr {int($x - [$split_buffer getWidth] / 2)}] [expr {int($y - [$split_buffer getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  utl::report "[$net getName]: $count loads over $split_slew ps behind $name"
+  incr splits
 }
-utl::info FLW 216 "[llength $slew_nets] nets over the slew limit, $rerouted of them routed globally again"
+utl::info FLW 216 "$splits long nets split by a buffer"
 
 legalize_changed $masters
 place_fill
