@@ -550,6 +550,16 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), about 500 (routing check), 321 (DRC)
      - 8,271.2
+   * - ``whole_route``
+     - spe
+     - final layout after routings of the whole design, SIGNOFF OPEN (routing, drc, constrained,
+       exceptions open under rows); 81.2 mW (*estimate*)
+     - +14.7
+     - 0
+     - +12.6
+     -
+     - 0 (router), 2 (routing check), 1 (DRC)
+     - 8,295.4
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).

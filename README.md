@@ -31,23 +31,22 @@ on the SRAMs' typical-only views.
 
 **Main after release 1.0: not signed off.** Main holds the power recovery that followed release 1.0
 (run `spe_power`), the register port's repair for a core reset, the shift mode's timing of `scan_en` into
-the register clock's domain, and the documents' answers to eight open questions of the specification. One
-build from an empty folder in the working checkout (run `register_reset`, `runs/register_reset.rst`,
-layout stages of commit bff382e) gave:
-- lane: SIGNOFF PASS, 28 passed, its layout and figures equal to release 1.0's (3.29 mW with the new top);
-- spe: SIGNOFF FAIL, 22 passed; failed: slack (setup -2.8 ps at SS on 4 endpoints), electrical (7 slew
-  pins over 320 ps), drc and routing (about 500 spacing markers that the routed repairs' local routings
-  left), and gatesim (one draw on the synthesized netlist); open under 'tool:' rows: constrained and
-  exceptions (the shift mode's two setup cuts on `scan_en`). Each miss has a row in `signoff/pending`
-  now, written after the run apart from the routing and tool rows. Hold +10.5 ps at FF,
-  power 81.1 mW (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW), LVS, IR drop, clocks,
-  crossings, equivalence, bench, coverage and mutants pass.
-- own checks on the same build: 16 pass, flat timing (-3.7 ps setup at SS on the same paths) and the top's
-  clock slew at SS (91.9 ps at an SRAM's clock pin) open under rows; `make result-random` 8 of 8 and
-  `make handoff` (`HANDOFF READBACK PASS`) pass, and every own check and hand-off readback failed on its
-  bad input. `.ci/run` passed 9 of 9 at commit 3fd802a.
+the register clock's domain, and the documents' answers to eight open questions of the specification.
+Its layout is that of run `whole_route` (`runs/whole_route.rst`, layout stages of commit a1b0655, the same
+as main's), built in the working checkout on the build folder of run `register_reset` from the top's
+threshold swap onward, once the top's routed repairs ended with a routing of the whole design:
+- lane: SIGNOFF PASS, 28 passed (run `register_reset`; layout and figures equal to release 1.0's);
+- spe: SIGNOFF OPEN, 25 passed; open: routing and drc (two corner-spacing markers beside clock nets of
+  the final repair's local routing) and constrained and exceptions (the 'tool:' rows of the shift mode's
+  setup cuts on `scan_en`). Setup +14.7 ps at SS, hold +12.6 ps at FF, no slew miss, power 81.2 mW
+  (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW); slack, electrical, gate simulation,
+  bench, coverage, mutants, LVS, IR drop, clocks, crossings and equivalence pass.
+- own checks on the same layout (`scripts/signoff_checks.sh`, run before the last sign-off): all 18 pass,
+  flat timing (+13.4 ps setup at SS, +10.4 ps hold at FF) and the top's clock slew at SS (57.8 ps) among
+  them; `make handoff` on the same layout: `HANDOFF READBACK PASS`, and every readback failed on
+  its bad input. `.ci/run` passed 9 of 9 in a clean clone with an empty HOME at commit 96175bb.
 
-The table below gives release 1.0's figures; `runs/register_reset.rst` gives main's.
+The table below gives release 1.0's figures; `runs/whole_route.rst` gives main's.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
@@ -100,21 +99,18 @@ flush of both levels' final netlists; the four-state reset, SLVT, outline, chann
 and read-to-write checks on the final results; the views against flat timing and the cell budget on the
 same layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `signoff/pending` is empty.
 
-Open on main, each with a row in `signoff/pending` (run `register_reset`):
-- The top's routed repairs route only the nets they change, with every other net held as special shapes,
-  and the router keeps no end-of-line or corner rule against those: about 500 spacing markers remain
-  (routing and DRC). Routing the markers' nets again with the rest held stalled at 6 violations, and a
-  detailed routing of the whole database stopped on a pin without an access point (DRT-1231).
-- Setup misses by 2.8 ps at SS from `out_ready` into the result queue's tail gate enables, and 7 pins miss
-  the 320 ps slew limit (two wire buffers and five clock-gate SE pins on the scan enable's net).
+Open on main, each with a row in `signoff/pending` (run `whole_route`):
+- Two corner-spacing markers (routing, and the deck's M2.S.6 at one of them) beside clock nets that the
+  final repair's local routing took while it held every other net as special shapes, against which the
+  router keeps no corner rule. A routing of the whole database with its wires kept, which sees every rule,
+  stopped on pins without access points (DRT-1231) on nets that no repair touched, twice; its scripts
+  (`flow/spe/route_kept.tcl`, `route_kept_session.tcl`) stay in the tree outside the build and run at
+  commit 0b8fe10. The spacing stage that main's build no longer runs (`flow/spe/route_spacing.tcl`,
+  `spacing_check.tcl`) runs at commit 6a2a1ce.
 - Sign-off does not accept the shift mode's setup cuts on `scan_en` between the clocks ('tool:' rows; its
-  crossing rule asks for a bound that the locked 1.111 ns cannot give a 4 ns budget). The own check
+  crossing rule asks for a bound that the locked 1.111 ns cannot give a 4 ns budget, and it reports both
+  cuts as matching no path while its own crossing check finds them in force). The own check
   `scan-enable` stands in.
-- The random run `phases` fails at one draw on the synthesized netlist (seed 1); RTL, final netlist and the
-  other draws pass. Not diagnosed.
-- The SRAMs' clock pins, behind the clock gates that the power recovery added, see up to 91.9 ps of clock
-  slew at SS in the flow's final report (limit 60 ps at sign-off's TT, which passes); the own check
-  `clock-slew` judges SS.
 
 Open without a row:
 - The two serving-state flops of the register port are cleared asynchronously by the core reset, and the
@@ -124,6 +120,8 @@ Open without a row:
   hold at SS against an aim of about 10 ps, `runs/result_flat.rst`).
 - The top's DRC check draws a part of the die's windows only; the SRAMs have typical views only, so the
   top's timing and power are estimates.
+- `make result-random`, the views against flat timing and the own checks' bad inputs
+  (`tests/checks/run.sh`) were not run on the layout of `whole_route`.
 - No release run of main has been made; release 1.0 at commit ef5a17f stays the signed-off state and is
   still buildable.
 
