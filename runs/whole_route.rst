@@ -183,8 +183,9 @@ on those rows as stale. The lane was not signed off again; its layout and views 
      - 91.9
      - 57.8
 
-The project's own checks (``scripts/signoff_checks.sh`` at twelve threads, on the same layout, first run
-before the last sign-off while ``signoff/pending`` still held the rows of flat timing and clock slew)::
+The project's own checks (``scripts/signoff_checks.sh`` on the same layout, run before the last sign-off
+at three threads while ``signoff/pending`` still held the rows of flat timing and clock slew, and after it
+at twelve)::
 
     PASS  clock-slew        spe   spe: 19994 clock pins of clk, reg_clk, worst 57.8 ps at SS (clock_gate_47_0_leaf_0/A) and 47.0 ps at FF, none over 60 ps
     PASS  flat-timing       spe   func/slow: setup: worst 13.4 ps, 0 failing endpoints, hold: worst 31.9 ps, 0 failing endpoints, pass; func/fast: ...
@@ -192,10 +193,11 @@ before the last sign-off while ``signoff/pending`` still held the rows of flat t
     PASS  insertion-flat    spe   slow clk: insertion 459.6 to 532.2 ps, mean 501.6 (limit 595), skew 72.6 ps (limit 100) over 26421 sinks
     PASS  scan-shift-final  spe   9 of 9 chains intact; chains hold 26488 flops, the netlist 26488
     PASS  slvt              both  ... top and eight lanes: 25204 SLVT of 231083 cells, 10.9%, within the limit of 28%
-    signoff checks: 18 pass, 0 open, 2 fail
+    signoff checks: 18 pass, 0 open, 2 fail      (before, with the two rows listed)
+    signoff checks: 18 pass, 0 open, 0 fail      (after)
 
-The two failures were the list's: flat timing and clock slew passed while their rows were still listed,
-and the rows were removed. The outline, floorplan, channel, bump-source, read-to-write, four-state,
+The two failures of the first run were the list's: flat timing and clock slew passed while their rows
+were still listed, and the rows were removed. Both runs gave the same figures. The outline, floorplan, channel, bump-source, read-to-write, four-state,
 lane scan-shift, array-ring and scan-enable checks passed as well. ``make handoff`` on the same layout read
 every view back (``HANDOFF READBACK PASS``), and ``make handoff-bad-inputs`` saw every readback fail on its
 bad input.
@@ -210,8 +212,8 @@ What failed or went unchecked
 - The scan enable's setup cuts remain 'tool:' rows, so the top's verdict is SIGNOFF OPEN at best.
 - The lane was not signed off again, and ``make result-random``, the views against flat timing and
   ``tests/checks/run.sh`` were not run on this layout. No clean-clone release run was made.
-- ``make handoff`` ran on this layout before the last sign-off; CI ran in a clean clone at commit 96175bb
-  only, before the final repair's stages, which CI does not build.
+- ``make handoff`` ran on this layout before the last sign-off. ``.ci/run`` passed 9 of 9 in a clean clone
+  with an empty HOME at commit 96175bb and again at 66b6091, the commit of this record.
 - The bench draws its stimulus from one random stream that the initial values shift, so one seed gives
   other stimulus on the RTL and on each netlist; this was noticed and left.
 - The hold buffer count of the top's tree (4,831 in ``register_reset``) was not looked into.

@@ -41,10 +41,10 @@ threshold swap onward, once the top's routed repairs ended with a routing of the
   setup cuts on `scan_en`). Setup +14.7 ps at SS, hold +12.6 ps at FF, no slew miss, power 81.2 mW
   (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW); slack, electrical, gate simulation,
   bench, coverage, mutants, LVS, IR drop, clocks, crossings and equivalence pass.
-- own checks on the same layout (`scripts/signoff_checks.sh`, run before the last sign-off): all 18 pass,
+- own checks on the same layout (`scripts/signoff_checks.sh`): `18 pass, 0 open, 0 fail`,
   flat timing (+13.4 ps setup at SS, +10.4 ps hold at FF) and the top's clock slew at SS (57.8 ps) among
   them; `make handoff` on the same layout: `HANDOFF READBACK PASS`, and every readback failed on
-  its bad input. `.ci/run` passed 9 of 9 in a clean clone with an empty HOME at commit 96175bb.
+  its bad input. `.ci/run` passed 9 of 9 in a clean clone with an empty HOME at commit 66b6091.
 
 The table below gives release 1.0's figures; `runs/whole_route.rst` gives main's.
 
