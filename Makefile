@@ -99,10 +99,12 @@ ci-flow:
 test:
 	tests/ci.sh
 
-# the floorplan and scan targets on each placed level
-check-floorplan: lane spe
+# the floorplan targets on each placed level, and the scan chains on each final
+# database, since the top's flops with an asynchronous clear join their chain in
+# its last routed repair
+check-floorplan: lane spe $(OUT)/lane/6_final.odb $(OUT)/spe/6_final.odb
 	for level in lane spe; do \
-	  BLOCK=$$level OUT=$(OUT)/$$level openroad -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl \
+	  BLOCK=$$level OUT=$(OUT)/$$level SCAN_DATABASE=$(OUT)/$$level/6_final.odb openroad -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(OUT)/$$level/check_floorplan.log 2>&1 || { grep -E "FAIL|Error" $(OUT)/$$level/check_floorplan.log; exit 1; }; \
 	  tail -1 $(OUT)/$$level/check_floorplan.log; \
 	done

@@ -443,9 +443,9 @@ tolerance is 0.1 ps, against delays written to 0.001 ps, and on the release layo
 was 0.001 ps.
 
 The shift constraints hold ``scan_en`` at no pin. They time it against ``clk`` into the core domain and
-against ``reg_clk``, at the same budget, into the scan enables of the ``reg_clk`` domain's flops and the
-test enables of its two clock gates, and cut only the setup check of each budget into the other clock's
-domain. The manifest lists every clock-gate enable that a hand-off SDC file holds at 1. The kit's clock gates give the fall
+against ``reg_clk``, at the same budget, into the scan enables of the ``reg_clk`` domain's flops, the
+test enables of its two clock gates and the scan multiplexers and clear hold-off of its two serving-state
+flops, and cut only the setup check of each budget into the other clock's domain. The manifest lists every clock-gate enable that a hand-off SDC file holds at 1. The kit's clock gates give the fall
 of their clock arc a condition on the enables, and OpenSTA disables the gate's other arc where that
 condition holds, so where a file holds ``scan_en`` or a gate's enable high no rising edge passes the gate.
 The kit's SEQ libraries must therefore be read with that condition removed from the gates' ``GCLK`` arcs,

@@ -784,9 +784,13 @@ the points from the top's database.
 Scan and clock gating
 =====================
 
-Every flop is a scan flop (``SDFH``) except the register block's two serving-state flops, which the internal
-core reset clears asynchronously and for which the kit has no scan flop. The flow replaces each ``DFFHQN`` with
-an ``SDFH`` after the floorplan and stitches the chains by location after global placement. The chains invert. Clock gates are ``ICG``
+Every flop is on a scan chain. The flow replaces each ``DFFHQN`` with an ``SDFH`` after the floorplan and
+stitches the chains by location after global placement. The register block's two serving-state flops, which
+the internal core reset clears asynchronously, are ``DFFASRHQN``, for which the kit has no scan flavour: the
+top's last routed repair puts a scan multiplexer (``AO22``, data on the inverted ``scan_en``, scan input on
+``scan_en``) in front of each, joins both to chain 8 before the chain's flop nearest them, the first stage
+ahead of the second, and holds their clear off while ``scan_en`` is high (an ``OR2`` of the clear and
+``scan_en``), so that a shift neither passes them by nor clears the chain. The chains invert. Clock gates are ``ICG``
 cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The pipeline's stage registers
 are clocked through gates enabled by ``advance`` and the valid bit of their input (Stage enables), each
 SRAM through a gate enabled by its ``ce_in`` (Memories), and the wide registers with enables (halo

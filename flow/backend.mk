@@ -27,8 +27,10 @@ endef
 # route_eco_whole.tcl repairs a last time and unroutes every net,
 # route_whole.tcl routes the whole design again, route_vt.tcl swaps
 # threshold voltages on that routing, and route_eco_final.tcl strengthens the
-# drivers of the last slew misses, whose nets route_local.tcl routes, before
-# the finish
+# drivers of the last slew misses, whose nets route_local.tcl routes, and
+# route_eco_scan.tcl puts the flops with an asynchronous clear on their scan
+# chains, whose changed nets route_local_checked.tcl routes, checking them and
+# the last local routing's nets for markers, before the finish
 define backend
 $(call backend_stage,$(1),5_1_grt.odb,$(or $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl),4_cts.odb,$(2) \
   $(if $(wildcard flow/$(1)/global_route.tcl),flow/lib/global_route.tcl))
@@ -46,7 +48,10 @@ $(call backend_stage,$(1),5_8_route.odb,flow/$(1)/route_whole.tcl,5_8_eco.odb,$(
 $(call backend_stage,$(1),5_9_vt.odb,flow/$(1)/route_vt.tcl,5_8_route.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/extract.tcl,VT_IN=5_8_route.odb VT_OUT=5_9_vt)
 $(call backend_stage,$(1),5_10_eco.odb,flow/$(1)/route_eco_final.tcl,5_9_vt.odb,$(2) flow/$(1)/routed_repair.tcl)
 $(call backend_stage,$(1),5_10_local.odb,flow/$(1)/route_local.tcl,5_10_eco.odb,$(2) flow/$(1)/routed_repair.tcl,LOCAL_IN=5_10_eco.odb LOCAL_OUT=5_10_local)
-$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_10_local.odb,$(2),ROUTED=5_10_local.odb),
+$(call backend_stage,$(1),5_11_scan.odb,flow/$(1)/route_eco_scan.tcl,5_10_local.odb,$(2) flow/$(1)/routed_repair.tcl flow/lib/scan.tcl flow/lib/scan_clear.tcl)
+$(OUT)/$(1)/5_10_local.routed: $(OUT)/$(1)/5_10_local.odb ;
+$(call backend_stage,$(1),5_11_local.odb,flow/$(1)/route_local_checked.tcl,5_11_scan.odb,$(2) flow/$(1)/routed_repair.tcl flow/$(1)/route_local_session.tcl flow/$(1)/marker_check.tcl $(OUT)/$(1)/5_10_local.routed,LOCAL_IN=5_11_scan.odb LOCAL_OUT=5_11_local CHECK_LISTS=5_10_local.routed)
+$(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_11_local.odb,$(2),ROUTED=5_11_local.odb),
 $(call backend_stage,$(1),6_final.odb,flow/lib/finish.tcl,5_2_route.odb,$(2)))
 $(call backend_stage,$(1),6_final.rpt,flow/lib/final_report.tcl,6_final.odb,$(2))
 

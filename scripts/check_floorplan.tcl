@@ -144,47 +144,132 @@ if {$level eq "lane"} {
 }
 
 # scan: every flop a scan flop on the scan enable, every chain from its head to
-# its tail through flops of one clock, no chain ending on a synchronizer's first stage
+# its tail through flops of one clock, no chain ending on a synchronizer's first
+# stage. A flop with an asynchronous clear, which the kit offers in no scan
+# flavour, scans through a multiplexer in front of its D (an AO22 that takes D
+# on the inverted scan enable and its scan input on the enable) and has each
+# clear and preset that is not tied off held high while the enable is (an OR2
+# with the enable). The top's such flops join their chain in the routed repair
+# (flow/lib/scan_clear.tcl), so SCAN_DATABASE names the database whose chains are
+# judged, the placed one unless it is given.
+set scan_database [expr {[info exists ::env(SCAN_DATABASE)] ? $::env(SCAN_DATABASE) : "$out/3_place.odb"}]
+if {$scan_database ne "$out/3_place.odb"} {
+  set scan_db [odb::dbDatabase_create]
+  odb::read_db $scan_db $scan_database
+  set scan_block [[$scan_db getChip] getBlock]
+} else {
+  set scan_block $block
+}
+puts "scan chains of $scan_database"
 source flow/lib/scan.tcl
-set enable_port [$block findBTerm $scan_enable]
-proc source_port {net} {
+set enable_port [$scan_block findBTerm $scan_enable]
+
+# the port that a net comes from through buffers and inverters, and the number of inverters
+proc source_of {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions]
     }
     set next "NULL"
     foreach term [$net getITerms] {
       if {[$term isOutputSignal] && [is_buffer [$term getInst]]} {
         set next [[[$term getInst] findITerm A] getNet]
+        if {[string match INV* [[[$term getInst] getMaster] getName]]} {
+          incr inversions
+        }
       }
     }
     set net $next
   }
+  return [list "" $inversions]
+}
+proc source_port {net} {
+  return [lindex [source_of $net] 0]
+}
+proc on_enable {term inversions} {
+  global scan_enable
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return 0
+  }
+  lassign [source_of [$term getNet]] port found
+  return [expr {$port eq $scan_enable && $found % 2 == $inversions}]
+}
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
   return ""
 }
-# The two flops that carry the core's serving state into reg_clk are cleared
-# asynchronously by the core reset, and the kit has no scan flop with an
-# asynchronous clear, so they stay off the chains; every other flop must scan.
-set unscanned {u_reg_block.serving_stage1_q$_DFF_PN0_ u_reg_block.serving_seen$_DFF_PN0_}
-set flops [scan_flops]
-set found_unscanned 0
-foreach inst [$block getInsts] {
+# the scan multiplexer in front of a flop's D, or ""
+proc scan_mux {inst} {
+  set mux [driver_of [[$inst findITerm D] getNet]]
+  if {$mux eq "" || ![string match AO22x* [[$mux getMaster] getName]]} {
+    return ""
+  }
+  if {![on_enable [$mux findITerm B2] 0] || ![on_enable [$mux findITerm A2] 1]} {
+    return ""
+  }
+  set loads 0
+  foreach term [[[$mux findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? $mux : ""}]
+}
+# the flop whose scan input a pin is, or ""
+proc scanned_by {term} {
+  set inst [$term getInst]
+  set pin [[$term getMTerm] getName]
+  if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  if {$pin eq "B1" && [string match AO22x* [[$inst getMaster] getName]]} {
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [scan_mux [$load getInst]] eq $inst} {
+        return [$load getInst]
+      }
+    }
+  }
+  return ""
+}
+set flops {}
+foreach inst [$scan_block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+    if {![on_enable [$inst findITerm SE] 0]} {
+      fail "scan: [$inst getName]/SE is not on $scan_enable"
+    }
+    continue
+  }
   if {![regexp {^DFF} $master]} {
     continue
   }
-  if {[$inst getName] in $unscanned && [regexp {^DFFASRHQN} $master]} {
-    incr found_unscanned
+  if {[scan_mux $inst] eq ""} {
+    fail "scan: [$inst getName] is a $master with no scan multiplexer on $scan_enable"
     continue
   }
-  fail "scan: [$inst getName] is a $master, not a scan flop"
-}
-if {$design eq "spe" && $found_unscanned != [llength $unscanned]} {
-  fail "scan: $found_unscanned of the [llength $unscanned] serving-state flops found"
-}
-foreach inst $flops {
-  if {[source_port [[$inst findITerm SE] getNet]] ne $scan_enable} {
-    fail "scan: [$inst getName]/SE is not on $scan_enable"
+  lappend flops $inst
+  foreach pin {RESETN SETN} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$term getNet]]
+    if {$driver ne "" && [string match TIEHI* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {$driver eq "" || ![string match OR2x* [[$driver getMaster] getName]]
+        || !([on_enable [$driver findITerm A] 0] || [on_enable [$driver findITerm B] 0])} {
+      fail "scan: [$inst getName]/$pin is not held off by $scan_enable"
+    }
   }
 }
 
@@ -199,7 +284,7 @@ proc reached {net} {
         continue
       }
       set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "SI" || [[$inst getMaster] isBlock]} {
+      if {[scanned_by $term] ne "" || [[$inst getMaster] isBlock]} {
         lappend found [list pin $term]
       } elseif {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
@@ -221,9 +306,9 @@ foreach {domain chains} $scan_domains {
   foreach chain $chains {
     lassign $chain head tail
     if {[string match */* $head]} {
-      set net [[[$block findInst [file dirname $head]] findITerm [file tail $head]] getNet]
+      set net [[[$scan_block findInst [file dirname $head]] findITerm [file tail $head]] getNet]
     } else {
-      set net [[$block findBTerm $head] getNet]
+      set net [[$scan_block findBTerm $head] getNet]
     }
     set length 0
     set last ""
@@ -237,8 +322,8 @@ foreach {domain chains} $scan_domains {
           }
         } elseif {"[[$term getInst] getName]/[[$term getMTerm] getName]" eq $tail} {
           set next done
-        } elseif {[[$term getMTerm] getName] eq "SI" && ![dict exists $on_chain [[$term getInst] getName]]} {
-          set next [$term getInst]
+        } elseif {[scanned_by $term] ne "" && ![dict exists $on_chain [[scanned_by $term] getName]]} {
+          set next [scanned_by $term]
         }
       }
       if {$next eq "done" || $next eq ""} {

@@ -192,8 +192,9 @@ for name in $selected; do
     floorplan)
       for level in lane spe; do
         check floorplan $level "^check_floorplan $level: .* pass$" '^starting utilization|^outline|^halo channel|^FAIL' \
-          "$flow/$level/2_floorplan.odb" "$flow/$level/3_place.odb" -- \
-          env BLOCK=$level OUT="$flow/$level" NUM_CORES="$threads" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl
+          "$flow/$level/2_floorplan.odb" "$flow/$level/3_place.odb" "$flow/$level/6_final.odb" -- \
+          env BLOCK=$level OUT="$flow/$level" SCAN_DATABASE="$flow/$level/6_final.odb" NUM_CORES="$threads" \
+          openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl
       done
       ;;
     channels)

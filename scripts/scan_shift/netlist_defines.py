@@ -21,7 +21,7 @@ for path in sys.argv[2:]:
             modules[module]["chains"] = int(width.group(1)) + 1 if width else 1
         elif words[0] == "input" and words[-1] == "reg_clk;":
             modules[module]["register_clock"] = True
-        elif re.match(r"SDFH\w+_ASAP7_75t_\w+$", words[0]):
+        elif re.match(r"(SDFH|DFF)\w+_ASAP7_75t_\w+$", words[0]):
             modules[module]["flops"] += 1
         elif len(words) > 1 and words[1] != "(" and not words[0].endswith((";", ",", ")")):
             modules[module]["children"].append(words[0])

@@ -136,15 +136,53 @@ cat >> "$bad/spe_shift_held.sdc" << 'EOF'
 set register_domain [concat [all_registers -clock reg_clk] \
   [get_cells {u_reg_block.u_request_gate.u_icg u_reg_block.u_read_data_gate.u_icg}]]
 set_case_analysis 1 [get_pins -of_objects $register_domain -filter "lib_pin_name == SE"]
+set_case_analysis 1 [get_pins {scan_clear_mux_*/B2 scan_clear_hold_*/B scan_clear_reg_clk_enable_n/A}]
 EOF
 sed 's/ -through $scan_enable_input / /' constraints/spe_shift.sdc > "$bad/spe_shift_blanket.sdc"
 cmp -s constraints/spe_shift.sdc "$bad/spe_shift_blanket.sdc" && { echo "scan_enable_blanket: the edit matched nothing"; exit 1; }
 threads=${THREADS:-4}
 scan_enable=(env BLOCK=spe OUT="$top_final" NUM_CORES="$threads" openroad -threads "$threads" -no_init -exit scripts/check_scan_enable.tcl)
-expect_failure scan_enable_held '^SS reg_clk: 81 scan enable pins .*; setup 0 timed; hold 0 timed$' \
+expect_failure scan_enable_held '^SS reg_clk: [0-9]+ scan enable pins .*; setup 0 timed; hold 0 timed$' \
   env WORK="$bad/scan_enable_held" SDC="$bad/spe_shift_held.sdc" "${scan_enable[@]}"
 expect_failure scan_enable_blanket '^  false path [0-9]+ \(spe_shift_blanket\.sdc\) cuts setup paths that do not start at the scan enable$' \
   env WORK="$bad/scan_enable_blanket" SDC="$bad/spe_shift_blanket.sdc" "${scan_enable[@]}"
+
+# scan chains: the top's final database with the first serving-state flop's
+# scan multiplexer left out, and with the hold-off of the serving-state flops'
+# clear left out
+for case in mux hold; do
+  cat > "$bad/scan_$case.tcl" << EOF
+read_db $top_final/6_final.odb
+set block [ord::get_db_block]
+if {"$case" eq "mux"} {
+  set cell [\$block findInst scan_clear_mux_0]
+  set data [[\$cell findITerm A1] getNet]
+  set pin D
+} else {
+  set cell [\$block findInst scan_clear_hold_0]
+  set data [[\$cell findITerm A] getNet]
+  set pin RESETN
+}
+set moved 0
+foreach term [[[\$cell findITerm Y] getNet] getITerms] {
+  if {[[\$term getMTerm] getName] eq \$pin} {
+    \$term disconnect
+    \$term connect \$data
+    incr moved
+  }
+}
+if {!\$moved} {
+  error "no \$pin pin on the output of [\$cell getName]"
+}
+write_db $bad/spe_scan_$case.odb
+EOF
+  openroad -no_init -exit "$bad/scan_$case.tcl" > "$bad/scan_$case.log" 2>&1 || { echo "scan_$case: the edit failed"; exit 1; }
+done
+floorplan_top=(env BLOCK=spe OUT="$top_final" NUM_CORES="$threads" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl)
+expect_failure scan_mux '^FAIL scan: u_reg_block\.serving_\S+ is a DFFASRHQN\S+ with no scan multiplexer on scan_en$' \
+  env SCAN_DATABASE="$bad/spe_scan_mux.odb" "${floorplan_top[@]}"
+expect_failure scan_hold '^FAIL scan: u_reg_block\.serving_\S+/RESETN is not held off by scan_en$' \
+  env SCAN_DATABASE="$bad/spe_scan_hold.odb" "${floorplan_top[@]}"
 
 echo "$survivors checks did not fail on their bad input"
 exit $((survivors > 0))
