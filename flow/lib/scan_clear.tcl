@@ -78,13 +78,20 @@ proc new_cell {master name x y} {
   if {$cell eq "NULL"} {
     utl::error FLW 230 "no cell $master"
   }
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 245 "cell $name would take a net's name"
+  }
   set inst [odb::dbInst_create $block $cell $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
 }
 
+# a net never takes the name of a cell, which the netlist could not hold
 proc new_net {name} {
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 244 "net $name would take a cell's name"
+  }
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
@@ -129,7 +136,7 @@ proc scan_clear {domains {flavour L}} {
     $tail disconnect
 
     # the inverted enable for the multiplexers' data side
-    set inverter [new_cell INVx1_ASAP7_75t_$flavour scan_clear_${domain}_enable_n $x0 $y0]
+    set inverter [new_cell INVx1_ASAP7_75t_$flavour scan_clear_${domain}_inverter $x0 $y0]
     set enable_n [new_net scan_clear_${domain}_enable_n]
     [$inverter findITerm A] connect $enable
     [$inverter findITerm Y] connect $enable_n
@@ -163,7 +170,7 @@ proc scan_clear {domains {flavour L}} {
         }
         if {![dict exists $held [$net getName]]} {
           set gate [new_cell OR2x2_ASAP7_75t_$flavour scan_clear_hold_$holds $x $y]
-          set output [new_net scan_clear_hold_$holds]
+          set output [new_net scan_clear_clear_$holds]
           [$gate findITerm A] connect $net
           [$gate findITerm B] connect $enable
           [$gate findITerm Y] connect $output

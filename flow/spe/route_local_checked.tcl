@@ -6,13 +6,15 @@ source flow/lib/setup.tcl
 # two corner-spacing markers beside its clock nets. Each session
 # (route_local_session.tcl) routes the nets without wires; then the router's
 # checker, in a session of its own (marker_check.tcl), looks at the boxes of
-# every net that this stage routed and of every net of the local routings named
-# in CHECK_LISTS, and the nets of each marker that it finds there, both sides,
-# lose their wires and are routed in the next session, at most six sessions.
+# the nets that the session routed, and in the first session at those of the
+# local routings named in CHECK_LISTS too, and the nets of each marker that it
+# finds there, both sides, lose their wires and are routed in the next session,
+# at most eight sessions. A marker between a net of the session and one that it
+# held lies in the box of the first, within the 2 um that the box is widened.
 set input $::env(LOCAL_IN)
 set stage $::env(LOCAL_OUT)
 set lists [expr {[info exists ::env(CHECK_LISTS)] ? $::env(CHECK_LISTS) : ""}]
-set sessions 6
+set sessions 8
 
 set checked {}
 foreach list $lists {
@@ -44,7 +46,7 @@ for {set session 1} {1} {incr session} {
   utl::info FLW 243 "session $session routed [llength $names] nets"
   set previous $name.odb
 
-  set checked [lsort -unique [concat $checked $routed]]
+  set checked [lsort -unique [concat $checked $names]]
   set stream [open $out/$name.check w]
   puts $stream [join $checked "\n"]
   close $stream
@@ -54,6 +56,7 @@ for {set session 1} {1} {incr session} {
   close $stream
   set markers [lsearch -all -inline -not -exact $markers ""]
   utl::info FLW 237 "session $session: [llength $markers] markers in the boxes of [llength $checked] nets"
+  set checked {}
   set again {}
   foreach marker $markers {
     utl::report "  $marker"

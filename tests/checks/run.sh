@@ -136,7 +136,7 @@ cat >> "$bad/spe_shift_held.sdc" << 'EOF'
 set register_domain [concat [all_registers -clock reg_clk] \
   [get_cells {u_reg_block.u_request_gate.u_icg u_reg_block.u_read_data_gate.u_icg}]]
 set_case_analysis 1 [get_pins -of_objects $register_domain -filter "lib_pin_name == SE"]
-set_case_analysis 1 [get_pins {scan_clear_mux_*/B2 scan_clear_hold_*/B scan_clear_reg_clk_enable_n/A}]
+set_case_analysis 1 [get_pins {scan_clear_mux_*/B2 scan_clear_hold_*/B scan_clear_reg_clk_inverter/A}]
 EOF
 sed 's/ -through $scan_enable_input / /' constraints/spe_shift.sdc > "$bad/spe_shift_blanket.sdc"
 cmp -s constraints/spe_shift.sdc "$bad/spe_shift_blanket.sdc" && { echo "scan_enable_blanket: the edit matched nothing"; exit 1; }
