@@ -560,6 +560,16 @@ area leaves out taps, fill, SRAMs and tiles.
      -
      - 0 (router), 2 (routing check), 1 (DRC)
      - 8,295.4
+   * - ``scan_clear``
+     - spe
+     - final layout with the serving-state flops on chain 8 and a checked local routing, SIGNOFF OPEN
+       (constrained, exceptions open under 'tool:' rows); lane SIGNOFF PASS; 81.2 mW (*estimate*)
+     - +14.7
+     - 0
+     - +12.6
+     -
+     - 0 (router), 0 (routing check), 0 (DRC)
+     - 8,295.8
 
 Placement pictures of the last runs: ``lane_placement.png`` and ``spe_placement.png`` (flops blue, clock
 gates red, logic green, buffers orange, tiles and SRAMs grey, channel blockages outlined).
