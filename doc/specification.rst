@@ -805,7 +805,9 @@ flop clocked no later than its source. In the run ``spe_route`` the lane's 2,007
 chains, the top's chains 0 to 7 held 3,301 flops each (1,294 of the top's and a tile's 2,007) and chain 8
 held 79, all 26,487 flops of the netlist. In that run the top's flops still preceded each tile; since the
 run ``spe_closure`` they follow it, and the scan flush of the run ``spe_spacing`` found the nine chains of the
-final netlist intact, 26,487 flops, and the lane's four, 2,007 flops.
+final netlist intact, 26,487 flops, and the lane's four, 2,007 flops. In the run ``scan_clear`` chain 8 holds 81 flops, the two
+serving-state flops among them, and the scan flush found the nine chains of the final netlist intact, all
+26,490 flops.
 
 
 Verification

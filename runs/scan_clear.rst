@@ -29,9 +29,10 @@ Changes
   ``whole_route``, with a marker counted only where checks on two gcell grids agree. The nets of each
   marker, both sides, are routed again in the next session, at most eight. A check in the routing
   session itself reported no marker where sign-off had found two, and a fresh session on the same
-  database found both, since the router keeps no corner rule against the shapes of special nets (in its
-  source, a corner is checked only against a net's polygon corners, which the special shapes of held nets
-  do not give).
+  database found both. The router keeps no corner rule against the shapes of special nets, as which the
+  local routing holds every other net, so each session of this stage left corner-spacing markers beside
+  held wires, and the check in the session of the routing did not see them either; why it did not was not
+  traced.
 - ``check_floorplan.tcl`` allows no flop off the chains again. A flop other than ``SDFH`` passes only behind
   a scan multiplexer on ``scan_en`` (an ``AO22`` with the enable on B2 and its inverse on A2, driving only
   that D), with every clear and preset that is not tied off driven by an ``OR2`` of ``scan_en``; the chains
@@ -182,3 +183,46 @@ synchronizer and the core reset's two crossings in both modes. The run wrote its
    * - flops on chain 8
      - 79
      - 81
+
+The project's own checks (``scripts/signoff_checks.sh`` at ten threads, after both sign-off runs)::
+
+    PASS  floorplan         spe   starting utilization 24.0%; outline 273.3 x 308.1 um, aspect 1.13; halo channel 32.0 x 188.8 um, 50% of its rows used
+    PASS  scan-shift-final  spe   9 of 9 chains intact; chains hold 26490 flops, the netlist 26490
+    PASS  scan-enable       spe   ... SS reg_clk: 85 scan enable pins (79 flops, 2 clock gates, 4 other cells); setup 85 timed, worst +4828.1 ps; hold 85 timed ...
+    PASS  flat-timing       spe   func/slow: setup: worst 13.4 ps, ... func/fast: ... hold: worst 10.4 ps, 0 failing endpoints, pass; ...
+    PASS  clock-slew        spe   spe: 19994 clock pins of clk, reg_clk, worst 57.8 ps at SS (clock_gate_47_0_leaf_0/A) and 47.0 ps at FF, none over 60 ps
+    signoff checks: 18 pass, 0 open, 0 fail
+
+The four other cells of the scan enable check are the two flops' D pins behind the multiplexers and their
+two clear pins behind the hold-off, timed against ``reg_clk`` in ``shift``. ``tests/checks/run.sh`` (three
+threads) saw all 19 checks fail on their bad inputs, the two new ones among them::
+
+    scan_mux: fails as it should, FAIL scan: u_reg_block.serving_stage1_q$_DFF_PN0_ is a DFFASRHQNx1_ASAP7_75t_L with no scan multiplexer on scan_en
+    scan_hold: fails as it should, FAIL scan: u_reg_block.serving_seen$_DFF_PN0_/RESETN is not held off by scan_en
+    0 checks did not fail on their bad input
+
+``make result-random`` passed 8 of 8 runs (seeds 1 to 4 on the RTL and on both final netlists). ``make
+handoff`` read every view back (``HANDOFF READBACK PASS``). ``.ci/run`` passed 9 of 9 in a clean clone with
+an empty HOME at commit c2449a2 (12 min 29 s).
+
+The views against flat timing (``scripts/boundary_timing.tcl`` in ``func`` at SS and FF on the final
+netlist, with the flat reports of the own checks): setup through the views reads lower than flat in 15 of
+16 groups at SS, by 5.3 to 14.3 ps, and at FF by up to 11.8 ps, with one group (``u_lane_1``'s operands)
+0.8 ps higher; hold reads higher, by 5.4 to 16.8 ps at SS and 1.3 to 10.3 ps at FF. At SS 9 groups differ
+by more than 10 ps on setup and 12 on hold, at FF 6 and 3. The smallest flat hold of a group is +89.5 ps at
+SS and +28.2 ps at FF. Release 1.0 read 14.3 and 17.5 ps at SS and 11.2 and 10.5 ps at FF
+(``runs/result_flat.rst``).
+
+What failed or went unchecked
+-----------------------------
+
+- The scan enable's setup cuts remain 'tool:' rows, so the top's verdict is SIGNOFF OPEN.
+- The deck ran on 174 of the die's 868 windows, as in every run of the top.
+- The views agree with flat timing within about 10 ps only at FF.
+- No clean-clone release run was made; the layout was built on the build folder of ``whole_route``.
+- A ``make handoff-bad-inputs`` called with ``NUM_CORES=3`` found the lane's stamps, which hold the thread
+  count, changed and rebuilt the lane's synthesis, placement and clock tree at three threads before it was
+  stopped; the lane's routed stages, final database and views were not touched. The target was run again
+  at the pinned four threads. The rebuilt clock-tree database equals the earlier
+  one (the SHA-256 that the lane's routing stage holds in its stamp), so no routed stage of the lane ran
+  again. ``make handoff-bad-inputs`` then saw every readback fail on its bad input.

@@ -29,24 +29,29 @@ at commit 0f342eb, whose layout inputs equal ef5a17f's; at 0f342eb the top's sig
 layout is the same, file for file, as that of the working run `spe_spacing`. Figures marked *estimate* rest
 on the SRAMs' typical-only views.
 
-**Main after release 1.0: not signed off.** Main holds the power recovery that followed release 1.0
-(run `spe_power`), the register port's repair for a core reset, the shift mode's timing of `scan_en` into
-the register clock's domain, and the documents' answers to eight open questions of the specification.
-Its layout is that of run `whole_route` (`runs/whole_route.rst`, layout stages of commit a1b0655, the same
-as main's), built in the working checkout on the build folder of run `register_reset` from the top's
-threshold swap onward, once the top's routed repairs ended with a routing of the whole design:
-- lane: SIGNOFF PASS, 28 passed (run `register_reset`; layout and figures equal to release 1.0's);
-- spe: SIGNOFF OPEN, 25 passed; open: routing and drc (two corner-spacing markers beside clock nets of
-  the final repair's local routing) and constrained and exceptions (the 'tool:' rows of the shift mode's
-  setup cuts on `scan_en`). Setup +14.7 ps at SS, hold +12.6 ps at FF, no slew miss, power 81.2 mW
-  (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW); slack, electrical, gate simulation,
-  bench, coverage, mutants, LVS, IR drop, clocks, crossings and equivalence pass.
-- own checks on the same layout (`scripts/signoff_checks.sh`): `18 pass, 0 open, 0 fail`,
-  flat timing (+13.4 ps setup at SS, +10.4 ps hold at FF) and the top's clock slew at SS (57.8 ps) among
-  them; `make handoff` on the same layout: `HANDOFF READBACK PASS`, and every readback failed on
-  its bad input. `.ci/run` passed 9 of 9 in a clean clone with an empty HOME at commit 66b6091.
+**Main after release 1.0: not signed off (the top reads SIGNOFF OPEN on its 'tool:' rows alone).** Main
+holds the power recovery that followed release 1.0 (run `spe_power`), the register port's repair for a core
+reset, the shift mode's timing of `scan_en` into the register clock's domain, the documents' answers to
+eight open questions of the specification, and the register port's two serving-state flops on chain 8.
+Its layout is that of run `scan_clear` (`runs/scan_clear.rst`, layout stages of commit 95cfee3, the same as
+main's), built in the working checkout on the build folder of run `whole_route` from the top's routed
+scan repair onward; the picture is `runs/scan_clear.png`:
+- lane: SIGNOFF PASS, 27 passed (run `scan_clear`; layout and views those of `register_reset`, equal to
+  release 1.0's);
+- spe: SIGNOFF OPEN, 27 passed; open: constrained and exceptions, the 'tool:' rows of the shift mode's
+  setup cuts on `scan_en`. Setup +14.7 ps at SS, hold +12.6 ps at FF, no slew miss, routing and the DRC
+  deck without a marker, power 81.2 mW (*estimate*, release 1.0: 131.8 mW, target at most 118.6 mW); slack,
+  electrical, gate simulation, bench, coverage, mutants, LVS, IR drop, clocks, crossings and equivalence
+  pass.
+- own checks on the same layout (`scripts/signoff_checks.sh`): `18 pass, 0 open, 0 fail`, among them flat
+  timing (+13.4 ps setup at SS, +10.4 ps hold at FF), the top's clock slew at SS (57.8 ps) and the scan
+  flush (nine chains intact, all 26,490 flops, the two serving-state flops on chain 8 among them); the own
+  checks' bad inputs (`tests/checks/run.sh`): all 19 failed, as they should; `make result-random`: 8
+  passed, 0 failed; `make handoff`: `HANDOFF READBACK PASS`, and
+  `make handoff-bad-inputs` saw every readback fail on its bad input. `.ci/run` passed 9 of 9 in a clean
+  clone with an empty HOME at commit c2449a2.
 
-The table below gives release 1.0's figures; `runs/whole_route.rst` gives main's.
+The table below gives release 1.0's figures; `runs/scan_clear.rst` and `runs/whole_route.rst` give main's.
 
 | target | limit | measured | run (record in `runs/`) | commit |
 |---|---|---|---|---|
@@ -85,7 +90,8 @@ sign-off (`spe_route`, `spe_closure`, `spe_balance`, `spe_second`, `spe_spacing`
 After the release the top's RTL changed for power at commit 24ff612, each change on a line of the power
 report (`runs/power_breakdown.rst`), and the register block changed at commit 27dbebd for the repair of a
 request that a core reset meets (bench run `reset_request`: 853 requests pass, and the unmended block fails
-826 times); the lane's RTL is unchanged.
+826 times); the lane's RTL is unchanged. The serving-state flops' scan multiplexers and clear hold-off
+are added by the top's last routed repair (`flow/lib/scan_clear.tcl`), not in the RTL.
 
 Closed: release 1.0 (commit ef5a17f, run `release_1.0`): both levels built from a clean checkout and
 signed off, SIGNOFF PASS at both levels in `make signoff` and with `signoff run --release`; the own checks,
@@ -99,29 +105,26 @@ flush of both levels' final netlists; the four-state reset, SLVT, outline, chann
 and read-to-write checks on the final results; the views against flat timing and the cell budget on the
 same layout (`runs/result_flat.rst`, `runs/spe_cell_budget.rst`). `signoff/pending` is empty.
 
-Open on main, each with a row in `signoff/pending` (run `whole_route`):
-- Two corner-spacing markers (routing, and the deck's M2.S.6 at one of them) beside clock nets that the
-  final repair's local routing took while it held every other net as special shapes, against which the
-  router keeps no corner rule. A routing of the whole database with its wires kept, which sees every rule,
-  stopped on pins without access points (DRT-1231) on nets that no repair touched, twice; its scripts
-  (`flow/spe/route_kept.tcl`, `route_kept_session.tcl`) stay in the tree outside the build and run at
-  commit 0b8fe10. The spacing stage that main's build no longer runs (`flow/spe/route_spacing.tcl`,
-  `spacing_check.tcl`) runs at commit 6a2a1ce.
+Open on main, each with a row in `signoff/pending` (run `scan_clear`):
 - Sign-off does not accept the shift mode's setup cuts on `scan_en` between the clocks ('tool:' rows; its
   crossing rule asks for a bound that the locked 1.111 ns cannot give a 4 ns budget, and it reports both
   cuts as matching no path while its own crossing check finds them in force). The own check
   `scan-enable` stands in.
 
 Open without a row:
-- The two serving-state flops of the register port are cleared asynchronously by the core reset, and the
-  kit has no scan flop with an asynchronous clear, so they are the design's only flops off the scan chains
-  (the floorplan check allows exactly these two).
-- The tiles' views against flat timing were last measured on release 1.0 (within 14.3 ps setup and 17.5 ps
-  hold at SS against an aim of about 10 ps, `runs/result_flat.rst`).
+- The tiles' views agree with flat timing within about 10 ps only at FF. On the layout of `scan_clear`
+  (`scripts/boundary_timing.tcl`, `runs/scan_clear.rst`) setup through the views reads 5.3 to 14.3 ps
+  lower than flat at SS and up to 11.8 ps lower (0.8 ps higher in one group) at FF, and hold 5.4 to 16.8
+  ps higher at SS and 1.3 to 10.3 ps higher at FF, which the flat groups' hold of at least +28.2 ps covers
+  (release 1.0: 14.3 and 17.5 ps at SS, `runs/result_flat.rst`).
 - The top's DRC check draws a part of the die's windows only; the SRAMs have typical views only, so the
   top's timing and power are estimates.
-- `make result-random`, the views against flat timing and the own checks' bad inputs
-  (`tests/checks/run.sh`) were not run on the layout of `whole_route`.
+- The top's local routings hold every net that they don't route as special shapes, against which the
+  router keeps no corner rule; the last one (`5_11_local`) therefore checks its nets' boxes in a fresh
+  session and routes the nets of each marker again until none is found. Earlier stages' scripts that
+  the build no longer runs stay in the tree: the whole-database routing with the wires kept
+  (`flow/spe/route_kept.tcl`, `route_kept_session.tcl`, at commit 0b8fe10) and the spacing stage
+  (`flow/spe/route_spacing.tcl`, `spacing_check.tcl`, at commit 6a2a1ce).
 - No release run of main has been made; release 1.0 at commit ef5a17f stays the signed-off state and is
   still buildable.
 
